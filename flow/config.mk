@@ -84,7 +84,11 @@ export POST_DETAIL_PLACE_TCL   = $(FLOW_DIR)/placed.tcl
 # Clock tree
 # ------------------------------------------------------------------------------
 export PRE_CTS_TCL             = $(FLOW_DIR)/pre_cts.tcl
-export CTS_BUF_LIST            = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+# Clusters of up to 60 registers and strong drivers take a level out of the
+# register tree, for an insertion delay under 350 ps.
+export CTS_BUF_LIST            = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE        = 60
+export CTS_CLUSTER_DIAMETER    = 80
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN       = 15
@@ -96,6 +100,11 @@ export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 export OR_SEED                 = 7
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/pre_grt.tcl
+
+# The kit's technology LEF has no antenna rules, so repair would only add
+# routing passes.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/upper_layer_rc.tcl
 
 # ------------------------------------------------------------------------------

@@ -39,7 +39,9 @@ SYNTH_SETTINGS     = DESIGN_|PLATFORM|VERILOG|ADDITIONAL|CORNER |ASAP7|SYNTH_|AD
 FLOORPLAN_SETTINGS = TILE_|MACRO_|CORNERS|SLOW_|FAST_|PRE_FLOORPLAN|FOOTPRINT|POST_FLOORPLAN|PDN_
 PLACE_SETTINGS     = PLACE_|GPL_|POST_GLOBAL_PLACE|POST_DETAIL_PLACE
 CTS_SETTINGS       = CTS_|PRE_CTS|SKIP_CTS|POST_CTS|HOLD_|SETUP_
-GRT_SETTINGS       = MIN_ROUTING|MAX_ROUTING|ROUTING_LAYER|GLOBAL_ROUTE|PRE_GLOBAL_ROUTE|SKIP_INCREMENTAL
+GRT_SETTINGS       = MIN_ROUTING|MAX_ROUTING|ROUTING_LAYER|GLOBAL_ROUTE|PRE_GLOBAL_ROUTE|SKIP_INCREMENTAL|SKIP_ANTENNA
+ROUTE_SETTINGS     = DETAILED_ROUTE|SKIP_ANTENNA|OR_|FILL_CELLS
+FINAL_SETTINGS     = PRE_FINAL|GDS_|PWR_NETS|GND_NETS
 
 SYNTH_INPUTS     = $(FLOW_DESIGN_JSON) $(FLOW_RTL) <($(call flow_settings,$(SYNTH_SETTINGS)))
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth $(FLOW_CONSTRAINTS) <($(call flow_settings,$(FLOORPLAN_SETTINGS))) \
@@ -49,6 +51,8 @@ PLACE_INPUTS     = $(FLOW_STAMPS)/global_place flow/placed.tcl flow/supplies.tcl
 CTS_INPUTS       = $(FLOW_STAMPS)/place flow/pre_cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl \
                    <($(call flow_settings,$(CTS_SETTINGS)))
 GRT_INPUTS       = $(FLOW_STAMPS)/cts flow/pre_grt.tcl <($(call flow_settings,$(GRT_SETTINGS)))
+ROUTE_INPUTS     = $(FLOW_STAMPS)/grt <($(call flow_settings,$(ROUTE_SETTINGS)))
+FINAL_INPUTS     = $(FLOW_STAMPS)/route flow/upper_layer_rc.tcl <($(call flow_settings,$(FINAL_SETTINGS)))
 
 # A stage reruns when the content of its inputs changes, not their dates. Its
 # stamp holds the hash of its inputs and settings, which include the stamp of
@@ -76,7 +80,7 @@ flow_sdc = cp $(FLOW_SDC) $(FLOW_RESULTS)/$(1)
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
-.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt
+.PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-route flow-final
 
 flow-synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),1_synth.odb, \
@@ -106,7 +110,22 @@ flow-cts: flow-place
 
 flow-grt: flow-cts
 	$(call flow_stage,grt,$(GRT_INPUTS),5_1_grt.odb, \
-	  $(ORFS) do-5_1_grt)
+	  $(ORFS) do-5_1_grt && \
+	  $(call flow_sdc,5_1_grt.sdc))
+
+# Detailed routing is most of the run, so it takes more threads than the
+# other stages. The count is still fixed, so that the result repeats.
+FLOW_ROUTE_CORES = 12
+
+flow-route: flow-grt
+	$(call flow_stage,route,$(ROUTE_INPUTS) <(echo $(FLOW_ROUTE_CORES)),5_route.odb, \
+	  $(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-5_2_route && \
+	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+
+flow-final: flow-route
+	$(call flow_stage,final,$(FINAL_INPUTS),6_final.gds, \
+	  $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	  $(ORFS) do-gds)
 
 # ------------------------------------------------------------------------------
 # Checks
