@@ -11,6 +11,8 @@ SIGNOFF := signoff run $(CONFIG) -j $(JOBS)
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
+include flow/scan_flush.mk
+include flow/clock_report.mk
 
 .PHONY: all ci model-test cases function early fourstate
 
@@ -43,4 +45,4 @@ early: flow-global-place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test function fourstate flow-ci early
+ci: model-test function fourstate scan-flush-case clock-report-case flow-ci early

@@ -105,6 +105,8 @@ export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/pre_grt.tcl
 # routing passes.
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+export PRE_DETAIL_ROUTE_TCL    = $(FLOW_DIR)/pre_drt.tcl
 export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/upper_layer_rc.tcl
 
 # ------------------------------------------------------------------------------

@@ -29,7 +29,9 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
 # ------------------------------------------------------------------------------
 FLOW_RTL         = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                      $(FLOW_DESIGN_JSON) 2>/dev/null)
-FLOW_CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
+# Files that only shift mode reads are left out, since the flow times func.
+FLOW_CONSTRAINTS = $(filter-out constraints/shift.sdc constraints/clocks_shift.sdc constraints/scan.sdc, \
+                     $(sort $(wildcard constraints/*.sdc)))
 
 # Each stage hashes only the settings that it reads, so a change to a later
 # stage's setting does not repeat synthesis.
@@ -40,7 +42,7 @@ FLOORPLAN_SETTINGS = TILE_|MACRO_|CORNERS|SLOW_|FAST_|PRE_FLOORPLAN|FOOTPRINT|PO
 PLACE_SETTINGS     = PLACE_|GPL_|POST_GLOBAL_PLACE|POST_DETAIL_PLACE
 CTS_SETTINGS       = CTS_|PRE_CTS|SKIP_CTS|POST_CTS|HOLD_|SETUP_
 GRT_SETTINGS       = MIN_ROUTING|MAX_ROUTING|ROUTING_LAYER|GLOBAL_ROUTE|PRE_GLOBAL_ROUTE|SKIP_INCREMENTAL|SKIP_ANTENNA
-ROUTE_SETTINGS     = DETAILED_ROUTE|SKIP_ANTENNA|OR_|FILL_CELLS
+ROUTE_SETTINGS     = DETAILED_ROUTE|PRE_DETAIL_ROUTE|SKIP_ANTENNA|OR_|FILL_CELLS|HOLD_
 FINAL_SETTINGS     = PRE_FINAL|GDS_|PWR_NETS|GND_NETS
 
 SYNTH_INPUTS     = $(FLOW_DESIGN_JSON) $(FLOW_RTL) <($(call flow_settings,$(SYNTH_SETTINGS)))
@@ -51,7 +53,7 @@ PLACE_INPUTS     = $(FLOW_STAMPS)/global_place flow/placed.tcl flow/supplies.tcl
 CTS_INPUTS       = $(FLOW_STAMPS)/place flow/pre_cts.tcl flow/scan_stitch.tcl flow/post_cts.tcl \
                    <($(call flow_settings,$(CTS_SETTINGS)))
 GRT_INPUTS       = $(FLOW_STAMPS)/cts flow/pre_grt.tcl <($(call flow_settings,$(GRT_SETTINGS)))
-ROUTE_INPUTS     = $(FLOW_STAMPS)/grt <($(call flow_settings,$(ROUTE_SETTINGS)))
+ROUTE_INPUTS     = $(FLOW_STAMPS)/grt flow/pre_drt.tcl <($(call flow_settings,$(ROUTE_SETTINGS)))
 FINAL_INPUTS     = $(FLOW_STAMPS)/route flow/upper_layer_rc.tcl <($(call flow_settings,$(FINAL_SETTINGS)))
 
 # A stage reruns when the content of its inputs changes, not their dates. Its

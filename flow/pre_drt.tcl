@@ -1,0 +1,50 @@
+# ==============================================================================
+# pre_drt.tcl
+# Last hold fixes before detailed routing
+# ==============================================================================
+
+# The RAMs ask 50 ps of hold at every corner, and hold repair in the clock tree
+# stage left a few of their write pins short. Each hold endpoint still under
+# the margin gets delay buffers at its own pin, so no other load of the net
+# moves, and the global route is patched for the nets that changed.
+set ::clock_tree_built 1
+source $::env(TILE_SDC_FILE)
+estimate_parasitics -global_routing
+
+set margin    $::env(HOLD_SLACK_MARGIN)
+set delay_cell BUFx2_ASAP7_75t_R
+set step       10.0
+set endpoints  [dict create]
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 \
+                -endpoint_path_count 1] {
+  set pin   [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  if {![dict exists $endpoints $pin] || $slack < [dict get $endpoints $pin]} {
+    dict set endpoints $pin $slack
+  }
+}
+puts "pre_drt: [dict size $endpoints] hold endpoints under the margin"
+
+global_route -start_incremental
+set inserted 0
+dict for {pin slack} $endpoints {
+  set count [expr {int(ceil(($margin - $slack) / $step))}]
+  set count [expr {max(1, min($count, 6))}]
+  lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+      -buffer_name hold_route$inserted -net_name hold_route_net$inserted \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr inserted
+  }
+  puts [format "pre_drt: %-60s %7.1f ps, %d buffers" $pin $slack $count]
+}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+puts "pre_drt: $inserted hold buffers inserted"
+
+estimate_parasitics -global_routing
+report_worst_slack -min
+report_worst_slack -max

@@ -1,0 +1,44 @@
+# ==============================================================================
+# scan_flush.mk
+# Scan shift simulation of the final netlist
+# ==============================================================================
+
+SCAN_FLUSH_DIR   ?= build/scan_flush
+SCAN_FLUSH_CASES  = tests/cases/scan_flush
+NETLIST          ?= $(SCAN_FLUSH_DIR)/6_final.v
+SCAN_FLUSH        = FLOW_HOME=$(FLOW_HOME) bash scripts/scan_flush.sh
+
+.PHONY: scan-flush scan-flush-case
+
+$(SCAN_FLUSH_DIR)/6_final.v: $(FLOW_RESULTS)/6_final.odb
+	@mkdir -p $(@D)
+	echo 'read_db $<; write_verilog $@' | openroad -no_splash -exit > $(SCAN_FLUSH_DIR)/write_verilog.log 2>&1 \
+	  || { cat $(SCAN_FLUSH_DIR)/write_verilog.log; rm -f $@; exit 1; }
+
+scan-flush: $(NETLIST)
+	BUILD_DIR=$(abspath $(SCAN_FLUSH_DIR))/final $(SCAN_FLUSH) $(NETLIST)
+
+# ------------------------------------------------------------------------------
+# Cases
+# ------------------------------------------------------------------------------
+# The three-chain netlist must pass. Each broken copy must fail, and for the
+# reason it was made for.
+SCAN_FLUSH_FAILURES = broken_si:'chain 1 is broken after' \
+                      unbalanced:'chain lengths 3 to 6 differ' \
+                      gated_clock:'2 of 3 chains'
+
+scan-flush-case:
+	@mkdir -p $(SCAN_FLUSH_DIR)
+	@BUILD_DIR=$(abspath $(SCAN_FLUSH_DIR))/stitched $(SCAN_FLUSH) \
+	   $(SCAN_FLUSH_CASES)/stitched.v 3 > $(SCAN_FLUSH_DIR)/stitched.log 2>&1 \
+	   || { cat $(SCAN_FLUSH_DIR)/stitched.log; echo "scan-flush-case: stitched.v failed"; exit 1; }
+	@echo "scan-flush-case: stitched.v passed"
+	@for item in $(SCAN_FLUSH_FAILURES); do \
+	   name=$${item%%:*}; reason=$${item#*:}; log=$(SCAN_FLUSH_DIR)/$$name.log; \
+	   if BUILD_DIR=$(abspath $(SCAN_FLUSH_DIR))/$$name $(SCAN_FLUSH) \
+	        $(SCAN_FLUSH_CASES)/$$name.v 3 > $$log 2>&1; then \
+	     echo "scan-flush-case: $$name.v passed"; exit 1; fi; \
+	   grep -q "^scan_flush: FAIL .*$$reason" $$log \
+	     || { cat $$log; echo "scan-flush-case: $$name.v failed without '$$reason'"; exit 1; }; \
+	   echo "scan-flush-case: $$name.v rejected as expected"; \
+	 done
