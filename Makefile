@@ -13,10 +13,11 @@ SIGNOFF := signoff run $(CONFIG) -j $(JOBS)
 include flow/flow.mk
 include flow/scan_flush.mk
 include flow/clock_report.mk
+include flow/views.mk
 
-.PHONY: all ci model-test cases function early fourstate
+.PHONY: all ci model-test cases function early fourstate signoff
 
-all: flow-place
+all: flow-final views
 
 # ----------------------------------------------------------------------------
 # Verification
@@ -40,6 +41,23 @@ fourstate:
 
 early: flow-global-place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole run of the sign-off command on the final database, then the own
+# checks that it does not make. The clock report reads the parasitics that
+# the sign-off run extracts. Every part runs, and the target fails if any
+# part fails or is open.
+
+signoff: flow-final views
+	@status=0; \
+	 $(SIGNOFF) --out build/signoff/pcie_rx_tile | tee build/signoff.log || status=1; \
+	 tail -n 1 build/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	 $(MAKE) --no-print-directory clock-report || status=1; \
+	 $(MAKE) --no-print-directory scan-flush || status=1; \
+	 $(MAKE) --no-print-directory fourstate || status=1; \
+	 exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

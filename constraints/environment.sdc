@@ -6,7 +6,11 @@
 # ------------------------------------------------------------------------------
 # Ports
 # ------------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing model is written without port drivers, because it would
+# count the clock port's driver into every arc.
+if {![info exists ::writing_timing_model] || !$::writing_timing_model} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 

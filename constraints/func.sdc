@@ -34,23 +34,25 @@ source constraints/crossings.sdc
 # ------------------------------------------------------------------------------
 # Scan ports and lockup latches
 # ------------------------------------------------------------------------------
-# scan_en is low, so no register samples scan_in. Its wires are only bounded,
-# by the scan_clk period.
-set_max_delay -ignore_clock_latency 10000 -from [get_ports {scan_in[*]}]
-# scan_in has no hold relation to any functional clock.
-set_false_path -hold -from [get_ports {scan_in[*]}]
-
-# scan_out carries a register's output that the top does not sample in this
-# mode. Its wires are only bounded, by the scan_clk period.
-set_max_delay -ignore_clock_latency 10000 -to [get_ports {scan_out[*]}]
-# scan_out has no hold relation to any functional clock.
-set_false_path -hold -to [get_ports {scan_out[*]}]
-
-# A lockup latch only joins two scan chain segments on different clock trees,
-# and its output reaches nothing but the next register's SI pin. With scan_en
-# low that pin is not sampled, so the crossing is timed in shift mode alone.
-# The latches exist once the chains are stitched.
+# The chains exist once they are stitched after placement. Until then scan_in
+# drives nothing and scan_out is tied low, so these exceptions would match no
+# path. Stitching adds the lockup latches, which mark it.
 set lockup_latches [get_cells -quiet scan_lockup_*]
 if {[llength $lockup_latches] > 0} {
+  # scan_en is low, so no register samples scan_in. Its wires are only bounded,
+  # by the scan_clk period.
+  set_max_delay -ignore_clock_latency 10000 -from [get_ports {scan_in[*]}]
+  # scan_in has no hold relation to any functional clock.
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+
+  # scan_out carries a register's output that the top does not sample in this
+  # mode. Its wires are only bounded, by the scan_clk period.
+  set_max_delay -ignore_clock_latency 10000 -to [get_ports {scan_out[*]}]
+  # scan_out has no hold relation to any functional clock.
+  set_false_path -hold -to [get_ports {scan_out[*]}]
+
+  # A lockup latch only joins two chain segments on different clock trees, and
+  # its output reaches nothing but the next register's SI pin. With scan_en low
+  # that pin is not sampled, so the crossing is timed in shift mode alone.
   set_false_path -through [get_pins -of_objects $lockup_latches -filter "direction == output"]
 }

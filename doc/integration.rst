@@ -31,8 +31,19 @@ M9 above the tile is free for the top's straps.
 The tile's supply pins are VDD and VSS straps on M8. The top feeds them from
 M9 straps that cross the M8 pins. The specification shares the 2% IR-drop
 limit per rail between the top and the tile: the tile's own drop is at most
-1% (7 mV at 0.70 V) when it is fed only at the M9 crossings, and the top
-keeps the other 1% for its straps and bumps.
+1% (6.3 mV at the SS corner) when it is fed only at the M9 crossings, and the
+top keeps the other 1% for its straps and bumps.
+
+The tile's drop is computed with the M9 straps below, placed in each copy's
+own frame. A mirrored copy can always be placed so that its straps fall at
+these offsets, because VSS lies half a pitch from VDD.
+
+=====  =====  ===========  ==========  ===========================
+Rail   Layer  Width (um)   Pitch (um)  Centres from west edge (um)
+=====  =====  ===========  ==========  ===========================
+VDD    M9     1.6          21.6        5.184 + 21.6 k, k = 0 to 9
+VSS    M9     1.6          21.6        15.984 + 21.6 k, k = 0 to 9
+=====  =====  ===========  ==========  ===========================
 
 4. Clocks and resets
 ====================

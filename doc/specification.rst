@@ -258,22 +258,27 @@ standard-cell area over the core area less the macros and their halos. The
 starting figure is 56% of the synthesized netlist's area with registers
 counted at their scan cells' area. The outline is computed by the flow's
 floorplan script from the synthesized netlist and printed with its
-arithmetic. For the netlist of run P2 it gives the figures below.
+arithmetic. For the frozen RTL (run R1) it gives the figures below.
 
 =====================================================  ============
 Item                                                   Value
 =====================================================  ============
-standard cells at scan register area                   17,770.1 um2
-cells at 56%                                           31,732.4 um2
+synthesized cells                                      125,042
+standard cells at scan register area                   17,782.1 um2
+cells at 56%                                           31,753.8 um2
 deskew RAMs with 1.08 um halos, 8 x 10.52 x 30.16      2,538.3 um2
 record RAM pairs with halos, 4 x 19.16 x 35.76         2,740.6 um2
-core, 211.248 x 175.230 um                             37,017.0 um2
-die with a 2.16 um margin                              215.568 x 179.550 um
+core target                                            37,032.7 um2
+core, 211.248 x 175.500 um                             37,074.0 um2
+die with a 2.16 um margin                              215.568 x 179.820 um
+die area                                               38,763.4 um2
 =====================================================  ============
 
-The die is 1.201 times wider than tall. The plan's estimate of 142 x 119
-um rested on 6,300 um2 of cells, and the synthesized netlist is 2.8 times
-that, mostly in the framer and crc_check (section 3.4).
+The die is 1.199 times wider than tall, and the utilization as defined is
+17,782.1 / (37,074.0 - 5,278.9) = 55.9%. The core's width and height are
+rounded to the placement site and row grids. The plan's estimate of 142 x
+119 um rested on 6,300 um2 of cells, and the synthesized netlist is 2.8
+times that, mostly in the framer and crc_check (section 3.4).
 
 7.2 Bands
 ---------
@@ -315,13 +320,25 @@ and test pins on the east edge, and each reset beside its clock.
 8. Clock tree and scheduled skew
 ================================
 
-core_clk and fab_clk are built with LVT or SLVT buffers, with clock wires
-estimated on M5, an insertion delay under 350 ps and a core_clk skew under
-80 ps among unscheduled registers. The RAM clock pins are taken off the
-macro tree and hung on the register tree after clock tree synthesis.
+core_clk and fab_clk are built with SLVT buffers (BUFx12f, BUFx16f and
+BUFx24), with clock wires estimated on M5, an insertion delay under 350 ps
+and a core_clk skew under 80 ps among unscheduled registers. Sink clusters
+hold up to 60 registers within 80 um, which keeps the core_clk tree to six
+buffer levels below the root. Each test clock mux is placed beside its
+functional clock pin, so the port drives a short wire and the root buffer
+drives the trunk to the tree.
+
+The RAM clock pins are taken off the macro tree before clock tree synthesis,
+because the tree builder would clock the macros on a tree of their own. The
+24 registers nearest each pin on its own clock net are kept, and after the
+tree the pin joins the leaf of the one whose late arrival at the SS corner
+lies nearest the tree's mean. The RAM is then clocked with the registers
+that write and read it.
+
 Offsets are scheduled only on RAM clock pins and token-loop registers, each
 within 120 ps of its tree's mean arrival, and each is listed in the skew
-table with the slack it buys and its reason. A RAM's read and write clock
+table with the slack it buys and its reason. The offsets that the leaves
+give are kept where they are within that limit. A RAM's read and write clock
 pins are separate, so a read pin can be early without moving the write
 port. Hold buffers stay under 10% of standard-cell area.
 
@@ -332,9 +349,29 @@ VDD and VSS run on M1 and M2 rails, M5 and M6 straps, and M7 and M8 straps,
 with the block's supply pins on M8. M9 is left to the chip top. Each RAM gets
 M5 straps over its M4 supply pins. The requirements' 2% per rail is shared
 between the chip top and the tile, since their drops add. The tile's share
-is 1% (7 mV at 0.70 V), and the top keeps the other 1%. The tile's drop is
-computed with the RAMs' stated power (2.5 mW per deskew RAM, 3 mW per record
-RAM) and fed only where the top's M9 straps would cross the M8 pins.
+is 1%, and the top keeps the other 1%. The tile's drop is computed with the
+RAMs' stated power (2.5 mW per deskew RAM, 3 mW per record RAM) and fed only
+where the top's M9 straps would cross the M8 pins. It is judged at the SS
+corner (0.63 V, 100 C), where the supply is lowest and leakage highest, so
+the tile's share there is 6.3 mV.
+
+The M8 pins run the full width of the tile, 1.6 um wide, and each rail
+repeats every 10.8 um. The top's M9 straps are taken as wide as the pins and
+on the same 10.8 um rhythm, VDD and VSS alternating, so each rail repeats
+every 21.6 um. The first strap lies (215.568 - 19 x 10.8) / 2 = 5.184 um
+from the west edge, which centres the 20 straps on the die. No point of an
+M8 pin is then more than 16.0 um from a feed point of its rail. The straps
+are listed below.
+
+=====  =====  ===========  ==========  ===========================
+Rail   Layer  Width (um)   Pitch (um)  Centres from west edge (um)
+=====  =====  ===========  ==========  ===========================
+VDD    M9     1.6          21.6        5.184 + 21.6 k, k = 0 to 9
+VSS    M9     1.6          21.6        15.984 + 21.6 k, k = 0 to 9
+=====  =====  ===========  ==========  ===========================
+
+They cross 16 VDD and 17 VSS pins, which gives 160 VDD and 170 VSS feed
+points.
 
 10. Scan
 ========
@@ -345,3 +382,10 @@ whose lengths differ by at most one. A chain that passes from one clock tree
 to another gets a DLLx1 lockup latch. No chain ends on a synchronizer's
 first stage. Clock gates are ICGx1 cells behind the clock_gate wrapper, with
 their SE pin on scan_en. The RAMs are not scanned.
+
+scan_en is held by case analysis in functional mode, so the flow's repair
+would leave it unbuffered. It gets a port buffer and a buffer tree before
+global routing. In shift mode every scan register takes SI, so paths that
+end on a D pin have no hold check there. Those paths cross between clock
+trees whose insertion delays differ by up to 240 ps, and a capture mode, if
+one is added later, would need their hold met or masked.

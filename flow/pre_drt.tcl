@@ -25,6 +25,11 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
 }
 puts "pre_drt: [dict size $endpoints] hold endpoints under the margin"
 
+# The placer's grid must exist in this session before a buffer is inserted,
+# or its legalization of the new cell crashes. The placement is legal, so
+# this moves nothing.
+detailed_placement
+
 global_route -start_incremental
 set inserted 0
 dict for {pin slack} $endpoints {

@@ -88,10 +88,28 @@ proc scan_serpentine {members} {
   return $order
 }
 
-# Chains must not end on a synchronizer's first stage, which would load it
-# with the scan-out port.
+# No chain segment may end on a synchronizer's first stage, which would load
+# it with the scan-out port or a lockup latch. The last other register of the
+# segment is moved to its end instead.
 proc scan_is_capture {flop} {
-  return [string match {u_*sync*/capture*} [[lindex $flop 0] getName]]
+  return [regexp {_sync/capture\\?\[} [[lindex $flop 0] getName]]
+}
+
+proc scan_segment_end {order chain} {
+  if {![scan_is_capture [lindex $order end]]} {
+    return $order
+  }
+  for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
+    if {![scan_is_capture [lindex $order $index]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "scan_stitch: a segment of chain $chain holds only synchronizer first stages"
+  }
+  set moved [lindex $order $index]
+  set order [lreplace $order $index $index]
+  return [linsert $order end $moved]
 }
 
 set flops [lsort -integer -index 2 $flops]
@@ -110,22 +128,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set order {}
   foreach item [lsort -integer -index 1 $ranked] {
-    set tree [lindex $item 0]
-    lappend order {*}[scan_serpentine [lsearch -all -inline -exact -index 3 $band $tree]]
-  }
-
-  if {[scan_is_capture [lindex $order end]]} {
-    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-      if {![scan_is_capture [lindex $order $index]]} {
-        break
-      }
-    }
-    if {$index < 0} {
-      error "scan_stitch: chain $chain holds only synchronizer first stages"
-    }
-    set moved [lindex $order $index]
-    set order [lreplace $order $index $index]
-    lappend order $moved
+    set tree    [lindex $item 0]
+    set segment [scan_serpentine [lsearch -all -inline -exact -index 3 $band $tree]]
+    lappend order {*}[scan_segment_end $segment $chain]
   }
   lappend chain_orders $order
 }

@@ -17,39 +17,55 @@ record RAMs under the north pins.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench and the flow through
-detailed placement are in place, and a first scan stitch, clock tree and
-global route have been run (C1). Detailed routing, GDS, the hand-off views
-and the whole sign-off run are still to come. Every open item is listed in
-`signoff/pending`.
+The design is **not signed off**. The RTL is frozen (section below). The
+flow runs from the committed files through scan stitching, the clock tree,
+global routing, detailed routing, the final report and GDS (`make
+flow-final`), and `make signoff` runs the whole sign-off and the own checks
+on its result. Run R1 is the first run of that flow on the frozen RTL. It
+reached global routing with no overflow and every own clock target met on
+the clock tree database; its detailed routing had not finished when this
+revision was made, so no routed database, GDS, hand-off view or whole
+sign-off run exists yet. Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured result and the run that measured it. Runs are described under
-`runs/`.
+`runs/`. Figures from before detailed routing rest on estimated parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 32 bytes per core cycle | 32.0 | bench `workload`, F2 |
-| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass; 98.5% lines, 96.1% branches; 100% and 95% of mutants | F2 |
-| Placed instances | about 50,000 (estimate) | 121,256 cells and 5,771 taps placed; 124,975 synthesized | P2 |
-| Utilization | 56% starting figure | 56.0% as defined, 54.9% as placed | P2 |
-| Outline | rectangle, 1.2:1 | 215.568 x 179.550 um (1.201:1) | P2 |
-| Setup at SS, placed (ideal clocks) | within 5% of each period | met: core_clk +126.5 ps, fab_clk +11.9 ps | P2 |
-| SLVT share | at most 35% of cells | 23.0% | P2 |
-| Setup and hold in both modes, routed | no violation | not run yet | |
-| Insertion delay, skew, hold buffers (estimates before routing) | 350 ps, 80 ps, under 10% | core_clk mean 366 ps (missed), fab_clk 179 ps; core skew 69 ps; hold buffers 6.6% with hold still failing | C1 |
-| Scheduled offsets | within 120 ps, each listed | none scheduled yet | |
+| Throughput | 32 bytes per core cycle | 32.0 | bench `workload`, F2 and CI |
+| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass; 98.5% lines, 96.1% branches; 100% and 95% of mutants | F2 and CI |
+| Placed instances | about 50,000 (estimate) | 125,042 synthesized cells; 145,783 instances after the clock tree and repair | R1 |
+| Utilization | 56% starting figure | 55.9% as defined at the floorplan, 59.6% after the clock tree and hold repair | R1 |
+| Outline | rectangle, 1.2:1 | 215.568 x 179.820 um (1.199:1), 38,763.4 um2 | R1 |
+| Insertion delay (SS) | at most 350 ps on core_clk and fab_clk | core_clk mean 332.3 ps, fab_clk 154.7 ps (clock tree database) | R1 |
+| core_clk skew among unscheduled registers | under 80 ps | 44.9 ps at SS, 45.4 ps at FF (clock tree database) | R1 |
+| Scheduled offsets | RAM clock pins and token-loop registers, each within 120 ps and listed | 51 pins, -6.6 to +31.7 ps, each with its slack and reason | R1 |
+| Hold buffers | under 10% of standard-cell area | 6.84% after the clock tree; 4,144 more added at global routing (about 8%, estimate) | R1 |
+| SLVT share | at most 35% of cells | 20.4% | R1 |
+| Global routing | no overflow, signal on M1 to M7 | no overflow, 970,175 um | R1 |
+| Setup and hold in both modes, routed | no violation | not measured on a routed database; -0.76 ps setup at global routing | R1 |
 | IR drop | 1% per rail (the tile's share) | not run yet | |
 | DRC, LVS | clean | not run yet | |
 
 CLOSES_PER_WINDOW is 2, as planned. Synthesis of the full RTL gives
-124,975 cells, two and a half times the requirements' estimate of 50,000
-placed instances. Setting CLOSES_PER_WINDOW to 1 would not bring it near,
-because every close is CRC-checked whatever the number of slots. Most of the
-excess is in the framer's pipeline registers and the CRC XOR networks
+125,042 cells, two and a half times the requirements' estimate of 50,000
+placed instances, and within the sign-off size bar (size passes on the
+globally routed netlist). Setting CLOSES_PER_WINDOW to 1 would not bring it
+near, because every close is CRC-checked whatever the number of slots. Most
+of the excess is in the framer's pipeline registers and the CRC XOR networks
 (runs/P2.rst).
+
+## RTL freeze
+
+The RTL is frozen as of run R1. The runs since P2 called for no RTL change:
+the only placed setup miss (fab_clk, -8.4 ps with ideal clocks) was closed by
+repair after the clock tree. The frozen netlist gives a die of 215.568 x
+179.820 um (38,763.4 um2, 1.199:1) at 56% starting utilization, derived in
+the specification, section 7.1. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Known limitations
 
@@ -65,9 +81,26 @@ The following weaknesses are known and open.
   margin of one cycle that no test exercises at its edge.
 - Event counters take three events a cycle and keep up to 255 waiting;
   beyond that, counts are lost (interface specification, section 11.3).
-- Detailed routing, GDS, IR drop and the whole sign-off run have not been
-  run, and the hand-off views are not built yet. The first clock tree (C1)
-  misses the core insertion delay and leaves hold and scan-path misses.
+- No routed database exists yet, so detailed routing, GDS, IR drop, the
+  hand-off views, the whole sign-off run in both modes and the own checks on
+  the routed database (clock report with extracted parasitics, scan flush of
+  the final netlist) are still to be run.
+- The R1 database has a synchronizer's first stage
+  (u_record_fifo.u_release_sync.capture[7]) ahead of a lockup latch, which
+  the sign-off crossings check rejects. The stitch script now keeps such
+  registers off every tree change, not only off chain ends, which gives 12
+  lockup latches in place of R1's 16; the next run from the clock tree stage
+  carries the fix.
+- Shift mode does not check hold on scan registers' D pins, which take SI
+  in that mode. Those paths cross clock trees whose insertion delays differ
+  by up to 240 ps, so a capture mode would need their hold met or masked.
+- The scan flush simulation gives flops and latches a 20 ps clock-to-output
+  delay, because at zero delay Icarus let a register take its neighbour's
+  new value behind a deeper clock branch. The simulation therefore does not
+  show whether the lockup latches are needed; shift-mode timing does.
+- Global routing takes 81 minutes, most of it in hold repair with global-route
+  parasitics, and detailed routing over an hour, so a run to GDS takes
+  several hours.
 
 ## Use
 
@@ -77,14 +110,18 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make` | the flow from the committed files through detailed placement |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation, the bad cases of the scan flush and the clock report, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make` | the flow from the committed files to GDS, and the hand-off views |
+| `make signoff` | the same, then `signoff run` whole in both modes, the clock report at both corners, the scan flush of the final netlist and the four-state simulation; it fails unless all pass |
+| `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of the routed tile, in `build/views/` |
+| `make clock-report` | insertion delay, skew, the skew table, hold-buffer and SLVT shares and utilization from the final database with sign-off's parasitics |
+| `make scan-flush` | traces the 16 chains in the final netlist and flushes a pattern through each (Icarus) |
 | `make cases` | regenerates `tests/cases/` from `tests/gen_cases.py` |
 
 Build products go to `build/`, which may be a link to a cache folder.
-The CI run takes about an hour at this size, against an aim of 20 minutes:
-synthesis, global placement and the early check of 125,000 cells take most
-of it.
+The CI run takes about an hour at this size (57 minutes on a clean clone),
+against an aim of 20 minutes: synthesis, global placement and the early check
+of 125,000 cells take most of it.
 
 ## Layout of the repository
 
