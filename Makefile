@@ -63,4 +63,4 @@ signoff: flow-final views
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test function fourstate scan-flush-case clock-report-case flow-ci early
+ci: model-test function fourstate scan-flush-case clock-report-case views-check-abstract-case flow-ci early

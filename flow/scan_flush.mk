@@ -21,8 +21,8 @@ scan-flush: $(NETLIST)
 # ------------------------------------------------------------------------------
 # Cases
 # ------------------------------------------------------------------------------
-# The three-chain netlist must pass. Each broken copy must fail, and for the
-# reason it was made for.
+# The three-chain netlist must pass. Each broken copy, made from it by a
+# patch, must fail, and for the reason it was made for.
 SCAN_FLUSH_FAILURES = broken_si:'chain 1 is broken after' \
                       unbalanced:'chain lengths 3 to 6 differ' \
                       gated_clock:'2 of 3 chains'
@@ -35,8 +35,10 @@ scan-flush-case:
 	@echo "scan-flush-case: stitched.v passed"
 	@for item in $(SCAN_FLUSH_FAILURES); do \
 	   name=$${item%%:*}; reason=$${item#*:}; log=$(SCAN_FLUSH_DIR)/$$name.log; \
+	   patch --quiet --output=- $(SCAN_FLUSH_CASES)/stitched.v $(SCAN_FLUSH_CASES)/$$name.patch \
+	     > $(SCAN_FLUSH_DIR)/$$name.v || exit 1; \
 	   if BUILD_DIR=$(abspath $(SCAN_FLUSH_DIR))/$$name $(SCAN_FLUSH) \
-	        $(SCAN_FLUSH_CASES)/$$name.v 3 > $$log 2>&1; then \
+	        $(SCAN_FLUSH_DIR)/$$name.v 3 > $$log 2>&1; then \
 	     echo "scan-flush-case: $$name.v passed"; exit 1; fi; \
 	   grep -q "^scan_flush: FAIL .*$$reason" $$log \
 	     || { cat $$log; echo "scan-flush-case: $$name.v failed without '$$reason'"; exit 1; }; \

@@ -110,7 +110,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation, the bad cases of the scan flush and the clock report, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation, the bad cases of the scan flush, the clock report and the abstract check, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make` | the flow from the committed files to GDS, and the hand-off views |
 | `make signoff` | the same, then `signoff run` whole in both modes, the clock report at both corners, the scan flush of the final netlist and the four-state simulation; it fails unless all pass |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of the routed tile, in `build/views/` |
