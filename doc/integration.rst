@@ -15,6 +15,12 @@ Liberty timing model per corner, gate-level netlist, SPEF and the SDC of
 each mode. The top places four copies, one per direction of two x8 ports.
 Every copy is identical, and no parameter is set at the top.
 
+The views are written from the routed database, each corner's Liberty model
+in a session of its own with only that corner loaded, and without port
+drivers, so the top's own drivers are not counted twice. The hand-off SDC
+gives the port budgets as numbers against the clock pins. No routed
+database exists yet (run C2), so the views have not been built.
+
 2. Placement and pins
 =====================
 

@@ -258,7 +258,7 @@ standard-cell area over the core area less the macros and their halos. The
 starting figure is 56% of the synthesized netlist's area with registers
 counted at their scan cells' area. The outline is computed by the flow's
 floorplan script from the synthesized netlist and printed with its
-arithmetic. For the frozen RTL (run R1) it gives the figures below.
+arithmetic. For the frozen RTL (run C2) it gives the figures below.
 
 =====================================================  ============
 Item                                                   Value

@@ -71,12 +71,12 @@ overflow and DRC are not measured before the clock tree and routing.
      - not run
      - 19,576 with 6.6% hold buffers
      - C1.rst
-   * - R1
-     - detailed routing started; figures to global routing
+   * - C2
+     - detailed routing, not finished
      - -0.76 (global-route estimate, rec_data)
      - -2.3
      - met with 15 ps margin (global-route estimate)
      - 0
-     - not run
+     - 27,325 after the first routing pass
      - 18,951 after the clock tree, hold buffers 6.8%
-     - R1.rst
+     - C2.rst

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. R1.rst
+.. C2.rst
 .. First run of the whole flow on the frozen RTL
 .. ===========================================================================
 
-R1: First run of the whole flow on the frozen RTL
+C2: First run of the whole flow on the frozen RTL
 =================================================
 
 The run took the frozen RTL from synthesis through every stage of the
@@ -140,3 +140,34 @@ got one delay buffer each at their own pins.
   for the next run.
 * sdc, constrained and exceptions need extracted parasitics, so they could
   not run before detailed routing.
+
+7. Detailed routing
+-------------------
+
+Detailed routing ran with 12 threads. The router's own pin access took
+another 14 minutes, and its first pass took 51 minutes at a peak of 40.9 GB
+of the machine's 47 GB:
+
+.. code-block:: text
+
+   Completing 100% with 27325 violations.
+   [INFO DRT-0267] cpu time = 08:26:14, elapsed time = 00:50:55, memory = 38495.57 (MB), peak = 40883.47 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 20% with 47062 violations.
+       elapsed time = 00:10:34, memory = 40978.57 (MB).
+
+The second pass was on course for about 50 minutes more, so the run could
+not reach a routed database, GDS or the whole sign-off run in the time that
+this revision had. No routed figure is given. At this size the route alone
+takes several hours, and nothing else that needs much memory can run beside
+it.
+
+8. What was not run
+-------------------
+
+The whole sign-off run in both modes, the hand-off views, the clock report
+with extracted parasitics and the scan flush of the final netlist all need
+the routed database and were not run. The scan flush was run on the
+stitched clock tree netlist instead (all 16 chains pass, about 6 minutes in
+Icarus), and the clock report on the clock tree database with placement
+parasitics (section 2).

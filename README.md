@@ -9,11 +9,12 @@ CRC, and writes one 512-bit record per window through a two-clock FIFO of
 eight RAMs toward the trace fabric. It is hardened once in ASAP7 as a flat
 hard macro with 16 RAM macros, and the analyzer places four copies.
 
-![Placed tile](runs/place.png)
+![Tile after the clock tree](runs/layout.png)
 
-The picture shows the placed tile of run P2: eight deskew RAMs at the top
-of the lane columns in the south band, and the four back-to-back pairs of
-record RAMs under the north pins.
+The picture shows the tile of run C2 after the clock tree and hold repair:
+eight deskew RAMs at the top of the lane columns in the south band, the four
+back-to-back pairs of record RAMs under the north pins, and the pins in red
+(PHY south, records north, timebase and ring west, scan and test east).
 
 ## Status
 
@@ -21,9 +22,10 @@ The design is **not signed off**. The RTL is frozen (section below). The
 flow runs from the committed files through scan stitching, the clock tree,
 global routing, detailed routing, the final report and GDS (`make
 flow-final`), and `make signoff` runs the whole sign-off and the own checks
-on its result. Run R1 is the first run of that flow on the frozen RTL. It
+on its result. Run C2 is the first run of that flow on the frozen RTL. It
 reached global routing with no overflow and every own clock target met on
-the clock tree database; its detailed routing had not finished when this
+the clock tree database. Its detailed routing had finished one pass of
+several (27,325 violations left after 51 minutes at 41 GB) when this
 revision was made, so no routed database, GDS, hand-off view or whole
 sign-off run exists yet. Every open item is listed in `signoff/pending`.
 
@@ -37,16 +39,16 @@ measured result and the run that measured it. Runs are described under
 |---|---|---|---|
 | Throughput | 32 bytes per core cycle | 32.0 | bench `workload`, F2 and CI |
 | Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass; 98.5% lines, 96.1% branches; 100% and 95% of mutants | F2 and CI |
-| Placed instances | about 50,000 (estimate) | 125,042 synthesized cells; 145,783 instances after the clock tree and repair | R1 |
-| Utilization | 56% starting figure | 55.9% as defined at the floorplan, 59.6% after the clock tree and hold repair | R1 |
-| Outline | rectangle, 1.2:1 | 215.568 x 179.820 um (1.199:1), 38,763.4 um2 | R1 |
-| Insertion delay (SS) | at most 350 ps on core_clk and fab_clk | core_clk mean 332.3 ps, fab_clk 154.7 ps (clock tree database) | R1 |
-| core_clk skew among unscheduled registers | under 80 ps | 44.9 ps at SS, 45.4 ps at FF (clock tree database) | R1 |
-| Scheduled offsets | RAM clock pins and token-loop registers, each within 120 ps and listed | 51 pins, -6.6 to +31.7 ps, each with its slack and reason | R1 |
-| Hold buffers | under 10% of standard-cell area | 6.84% after the clock tree; 4,144 more added at global routing (about 8%, estimate) | R1 |
-| SLVT share | at most 35% of cells | 20.4% | R1 |
-| Global routing | no overflow, signal on M1 to M7 | no overflow, 970,175 um | R1 |
-| Setup and hold in both modes, routed | no violation | not measured on a routed database; -0.76 ps setup at global routing | R1 |
+| Placed instances | about 50,000 (estimate) | 125,042 synthesized cells; 145,783 instances after the clock tree and repair | C2 |
+| Utilization | 56% starting figure | 55.9% as defined at the floorplan, 59.6% after the clock tree and hold repair | C2 |
+| Outline | rectangle, 1.2:1 | 215.568 x 179.820 um (1.199:1), 38,763.4 um2 | C2 |
+| Insertion delay (SS) | at most 350 ps on core_clk and fab_clk | core_clk mean 332.3 ps, fab_clk 154.7 ps (clock tree database) | C2 |
+| core_clk skew among unscheduled registers | under 80 ps | 44.9 ps at SS, 45.4 ps at FF (clock tree database) | C2 |
+| Scheduled offsets | RAM clock pins and token-loop registers, each within 120 ps and listed | 51 pins, -6.6 to +31.7 ps, each with its slack and reason | C2 |
+| Hold buffers | under 10% of standard-cell area | 6.84% after the clock tree; 4,144 more added at global routing (about 8%, estimate) | C2 |
+| SLVT share | at most 35% of cells | 20.4% | C2 |
+| Global routing | no overflow, signal on M1 to M7 | no overflow, 970,175 um | C2 |
+| Setup and hold in both modes, routed | no violation | not measured on a routed database; -0.76 ps setup at global routing | C2 |
 | IR drop | 1% per rail (the tile's share) | not run yet | |
 | DRC, LVS | clean | not run yet | |
 
@@ -60,7 +62,7 @@ of the excess is in the framer's pipeline registers and the CRC XOR networks
 
 ## RTL freeze
 
-The RTL is frozen as of run R1. The runs since P2 called for no RTL change:
+The RTL is frozen as of run C2. The runs since P2 called for no RTL change:
 the only placed setup miss (fab_clk, -8.4 ps with ideal clocks) was closed by
 repair after the clock tree. The frozen netlist gives a die of 215.568 x
 179.820 um (38,763.4 um2, 1.199:1) at 56% starting utilization, derived in
@@ -85,11 +87,11 @@ The following weaknesses are known and open.
   hand-off views, the whole sign-off run in both modes and the own checks on
   the routed database (clock report with extracted parasitics, scan flush of
   the final netlist) are still to be run.
-- The R1 database has a synchronizer's first stage
+- The C2 database has a synchronizer's first stage
   (u_record_fifo.u_release_sync.capture[7]) ahead of a lockup latch, which
   the sign-off crossings check rejects. The stitch script now keeps such
   registers off every tree change, not only off chain ends, which gives 12
-  lockup latches in place of R1's 16; the next run from the clock tree stage
+  lockup latches in place of C2's 16; the next run from the clock tree stage
   carries the fix.
 - Shift mode does not check hold on scan registers' D pins, which take SI
   in that mode. Those paths cross clock trees whose insertion delays differ
