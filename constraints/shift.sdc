@@ -44,6 +44,8 @@ set_false_path -hold -to $functional_outputs
 # Every scan register takes SI while scan_en is high, so a path that ends on a
 # scan register's D pin is not captured in this mode. Such paths cross between
 # clock trees that are only balanced in functional mode, and their hold is not
-# needed. Setup stays bounded by the scan_clk period.
+# needed. Setup stays bounded by the scan_clk period. The scan flush check
+# proves on the netlist that every SE pin hangs on scan_en through buffers
+# alone.
 set scan_data_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == D"]
 set_false_path -hold -to $scan_data_pins

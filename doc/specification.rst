@@ -386,6 +386,8 @@ their SE pin on scan_en. The RAMs are not scanned.
 scan_en is held by case analysis in functional mode, so the flow's repair
 would leave it unbuffered. It gets a port buffer and a buffer tree before
 global routing. In shift mode every scan register takes SI, so paths that
-end on a D pin have no hold check there. Those paths cross between clock
-trees whose insertion delays differ by up to 240 ps, and a capture mode, if
-one is added later, would need their hold met or masked.
+end on a D pin have no hold check there. The scan flush check proves on
+the netlist that every SE pin is driven from scan_en through buffers alone,
+which that exception rests on. Those paths cross between clock trees whose
+insertion delays differ by up to 240 ps, and a capture mode, if one is added
+later, would need their hold met or masked.

@@ -25,7 +25,8 @@ scan-flush: $(NETLIST)
 # patch, must fail, and for the reason it was made for.
 SCAN_FLUSH_FAILURES = broken_si:'chain 1 is broken after' \
                       unbalanced:'chain lengths 3 to 6 differ' \
-                      gated_clock:'2 of 3 chains'
+                      gated_clock:'2 of 3 chains' \
+                      enable_inverted:'SE of .*u_lane/q_reg.0.* is not driven from scan_en'
 
 scan-flush-case:
 	@mkdir -p $(SCAN_FLUSH_DIR)

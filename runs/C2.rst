@@ -156,9 +156,9 @@ of the machine's 47 GB:
        Completing 20% with 47062 violations.
        elapsed time = 00:10:34, memory = 40978.57 (MB).
 
-The second pass was on course for about 50 minutes more, so the run could
-not reach a routed database, GDS or the whole sign-off run in the time that
-this revision had. No routed figure is given. At this size the route alone
+The second pass stood at 34,899 violations halfway through, after 32
+minutes, and was stopped there, so the run reached no routed database, GDS
+or whole sign-off run in the time that this revision had. No routed figure is given. At this size the route alone
 takes several hours, and nothing else that needs much memory can run beside
 it.
 

@@ -306,6 +306,31 @@ def trace_chains(netlist, kit, chains):
     return results, on_chain
 
 
+# Every scan flop's SE pin must be driven from the scan_en port through
+# buffers alone, so that shift mode sets every SE and no D pin is sampled.
+# Shift mode's timing leaves D pins without a hold check on that ground.
+def check_scan_enable(netlist, kit, scan_flops):
+    _, drivers = connections(netlist, kit)
+    if netlist.ports.get("scan_en") != "input":
+        raise NetlistError("no input port scan_en")
+    reached = {netlist.find("scan_en")}
+    for name in scan_flops:
+        net = netlist.instances[name][1].get("SE")
+        passed = []
+        while net is not None and netlist.find(net) not in reached:
+            net = netlist.find(net)
+            passed.append(net)
+            sources = drivers.get(net, [])
+            source = sources[0] if len(sources) == 1 else None
+            if source not in netlist.instances or not BUFFER.match(netlist.instances[source][0]):
+                raise NetlistError(f"SE of {name} is not driven from scan_en through buffers "
+                                   f"(net {net}, driven by {', '.join(sources[:4]) or 'nothing'})")
+            net = netlist.instances[source][1].get("A")
+        if net is None:
+            raise NetlistError(f"SE of {name} is open")
+        reached.update(passed)
+
+
 # ------------------------------------------------------------------------------
 # Cell models
 # ------------------------------------------------------------------------------
@@ -424,6 +449,7 @@ def main():
         if unstitched:
             raise NetlistError(f"{len(unstitched)} scan flops are on no chain, "
                                f"for example {unstitched[0]}")
+        check_scan_enable(netlist, kit, scan_flops)
         others = defaultdict(int)
         for name, (master, pins) in netlist.instances.items():
             if SEQUENTIAL.match(master) and not SCAN_FLOP.match(master) and name not in on_chain:

@@ -25,9 +25,9 @@ flow-final`), and `make signoff` runs the whole sign-off and the own checks
 on its result. Run C2 is the first run of that flow on the frozen RTL. It
 reached global routing with no overflow and every own clock target met on
 the clock tree database. Its detailed routing had finished one pass of
-several (27,325 violations left after 51 minutes at 41 GB) when this
-revision was made, so no routed database, GDS, hand-off view or whole
-sign-off run exists yet. Every open item is listed in `signoff/pending`.
+several (27,325 violations left after 51 minutes at 41 GB) and was stopped
+halfway through the second, so no routed database, GDS, hand-off view or
+whole sign-off run exists yet. Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -94,7 +94,8 @@ The following weaknesses are known and open.
   lockup latches in place of C2's 16; the next run from the clock tree stage
   carries the fix.
 - Shift mode does not check hold on scan registers' D pins, which take SI
-  in that mode. Those paths cross clock trees whose insertion delays differ
+  in that mode (the scan flush check proves that every SE pin hangs on
+  scan_en through buffers). Those paths cross clock trees whose insertion delays differ
   by up to 240 ps, so a capture mode would need their hold met or masked.
 - The scan flush simulation gives flops and latches a 20 ps clock-to-output
   delay, because at zero delay Icarus let a register take its neighbour's
@@ -117,7 +118,7 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 | `make signoff` | the same, then `signoff run` whole in both modes, the clock report at both corners, the scan flush of the final netlist and the four-state simulation; it fails unless all pass |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of the routed tile, in `build/views/` |
 | `make clock-report` | insertion delay, skew, the skew table, hold-buffer and SLVT shares and utilization from the final database with sign-off's parasitics |
-| `make scan-flush` | traces the 16 chains in the final netlist and flushes a pattern through each (Icarus) |
+| `make scan-flush` | traces the 16 chains in the final netlist, checks that every SE pin is driven from scan_en through buffers, and flushes a pattern through each chain (Icarus) |
 | `make cases` | regenerates `tests/cases/` from `tests/gen_cases.py` |
 
 Build products go to `build/`, which may be a link to a cache folder.
