@@ -168,6 +168,14 @@ it.
 The whole sign-off run in both modes, the hand-off views, the clock report
 with extracted parasitics and the scan flush of the final netlist all need
 the routed database and were not run. The scan flush was run on the
-stitched clock tree netlist instead (all 16 chains pass, about 6 minutes in
-Icarus), and the clock report on the clock tree database with placement
+stitched clock tree netlist and again on the globally routed netlist, with
+its scan_en buffer tree and 149,910 instances, instead. Both passed:
+
+.. code-block:: text
+
+   netlist: 149910 instances, 21723 scan flops
+   not scanned:      6  DFFASRHQNx1_ASAP7_75t_L, asynchronous set or reset
+   scan_flush: PASS 16 chains flushed in 1458 cycles
+
+The clock report was run on the clock tree database with placement
 parasitics (section 2).
