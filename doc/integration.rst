@@ -11,14 +11,16 @@ pcie_rx_tile: Integration Notes
 =============
 
 The tile is delivered as one flat hard macro with its GDS, LEF abstract,
-Liberty timing model per corner, gate-level netlist, SPEF and the SDC of
-each mode. The top places four copies, one per direction of two x8 ports.
+Liberty timing model per corner, gate-level netlist, SPEF and a hand-off SDC
+of the functional mode. Shift mode is given by the tile's own constraints. The top places four copies, one per direction of two x8 ports.
 Every copy is identical, and no parameter is set at the top.
 
 The views are written from the routed database, each corner's Liberty model
 in a session of its own with only that corner loaded, and without port
 drivers, so the top's own drivers are not counted twice. The hand-off SDC
-gives the port budgets as numbers against the clock pins. No routed
+gives the port budgets as numbers against the clock pins. The models carry
+the tile's 5% derates, so the top adds none of its own inside them, and their
+area is the tile's cell area, not its outline. No routed
 database exists yet (run C2), so the views have not been built.
 
 2. Placement and pins

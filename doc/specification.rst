@@ -163,12 +163,12 @@ Sixteen RAMs are used, each behind a wrapper with the kit macro's pins. Their
 Liberty is typical only, so their figures are estimates, and sign-off
 derates them by 10%.
 
-======================  ==================  =====  =============  ==========  ==========  =========
-Use                     Macro               Count  Size (um)      Write clock Read clock  IR power
-======================  ==================  =====  =============  ==========  ==========  =========
-deskew, 64 x 64 bits    fakeregfile_64x64   8      8.36 x 28.0    core_clk    core_clk    2.5 mW
-record FIFO, 128 x 64   fakeregfile_128x64  8      8.36 x 33.6    core_clk    fab_clk     3.0 mW
-======================  ==================  =====  =============  ==========  ==========  =========
+======================  ==================  =====  =============  ===========  ==========  =========
+Use                     Macro               Count  Size (um)      Write clock  Read clock  IR power
+======================  ==================  =====  =============  ===========  ==========  =========
+deskew, 64 x 64 bits    fakeregfile_64x64   8      8.36 x 28.0    core_clk     core_clk    2.5 mW
+record FIFO, 128 x 64   fakeregfile_128x64  8      8.36 x 33.6    core_clk     fab_clk     3.0 mW
+======================  ==================  =====  =============  ===========  ==========  =========
 
 Both macros read synchronously with 218 ps clock-to-output and need 50 ps of
 setup and hold on every input. All signal pins are on M4 along the west
