@@ -107,6 +107,12 @@ export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 export PRE_DETAIL_ROUTE_TCL    = $(FLOW_DIR)/pre_drt.tcl
+# Detailed routing is the longest stage: in run C3, at 12 threads, passes 0
+# and 1 took 42 minutes each and pass 2 took 21, and 1,808 violations were
+# left. An end iteration of 2 stops after pass 2, so that a run to GDS and
+# the whole sign-off run fit in one working session; sign-off lists what the
+# cap leaves.
+export DETAILED_ROUTE_END_ITERATION = 2
 export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/upper_layer_rc.tcl
 
 # ------------------------------------------------------------------------------

@@ -135,7 +135,7 @@ flow-final: flow-route
 # CI runs the flow through global placement and fails on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or a supply pin
 # off its net. Reading the constraints again puts their warnings in the log.
-.PHONY: flow-ci flow-check-floorplan flow-check-floorplan-case flow-image
+.PHONY: flow-ci flow-check-floorplan flow-check-floorplan-case flow-image flow-image-final
 
 CHECK_FLOORPLAN = openroad -python -exit scripts/check_floorplan.py --config flow/config.mk \
                     --synth $(FLOW_RESULTS)/1_synth.odb
@@ -175,3 +175,8 @@ flow-image: flow-place
 	  | openroad -no_splash -exit > /dev/null
 	klayout -b -rd def_path=$(FLOW_BUILD)/3_place.def -rd png_path=$(FLOW_BUILD)/place.png \
 	  -rd width=900 -r flow/layout_image.py
+
+# A small picture of the routed tile, with the detailed router's violations
+flow-image-final: flow-final
+	klayout -b -rd def_path=$(FLOW_RESULTS)/6_final.def -rd png_path=$(FLOW_BUILD)/final.png \
+	  -rd drc_path=$(FLOW_REPORTS)/5_route_drc.rpt -rd width=900 -r flow/layout_image.py

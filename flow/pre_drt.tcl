@@ -53,3 +53,8 @@ puts "pre_drt: $inserted hold buffers inserted"
 estimate_parasitics -global_routing
 report_worst_slack -min
 report_worst_slack -max
+
+# Cells that timing repair added since placement have their supply pins on no
+# net until global_connect ties them; the router should see them on their
+# rails' nets.
+global_connect

@@ -32,3 +32,15 @@ check_placement -verbose
 # scan_en again.
 set ::clock_tree_built 1
 source $::env(TILE_SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Layer adjustments
+# ------------------------------------------------------------------------------
+# With the platform's 0.25 on every layer, run C2 routed globally with M2 at
+# 49% and M3 at 38% of their resources but M5 at 6% and M7 at 0.1%, and 90% of
+# the first detailed routing pass's violations lay on M2 and M3. Less room on
+# the two lowest layers moves long wires up, where there is space.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5-M7 0.20
