@@ -170,17 +170,22 @@ and the bench run or flow run that covers it. Bench runs are named by their
 2. Coverage status
 ==================
 
-Every bench run named in the table exists and passes in run F2. The flow
-runs cover the findings only as far as placement, as listed below.
+Every bench run named in the table exists and passes in run F2, and again
+in the whole sign-off run of run C3. The flow findings stand as listed
+below.
 
 =======  ====================================================================
 Id       Status
 =======  ====================================================================
-R9       bands derived from the synthesized areas and placed in run P2; the
-         congestion map waits for global routing, which has not been run
-R10      not run: the IR check needs the routed database
+R9       bands derived from the synthesized areas and placed in run P2;
+         global routing in run C3 had no overflow (congestion excerpt in
+         runs/C3.rst, section 3)
+R10      run C3: the sign-off ir check, with the stated feed points and RAM
+         powers, read 2.57% on VDD and 2.40% on VSS against 1%; open
 R11      the floorplan check holds the macro origins to the grid in CI (run
-         P2); detailed routing has not been run
+         P2); the detailed router of run C3 reported no pin access failure,
+         and sign-off found no open in the routed nets
 R12      placed setup at SS met on every clock in run P2 (core_clk +126.5 ps,
-         fab_clk +11.9 ps); routed timing has not been run
+         fab_clk +11.9 ps); routed setup in run C3 at SS missed by 1.6 ps on
+         one rec_ready path (the deskew read paths met)
 =======  ====================================================================

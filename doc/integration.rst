@@ -20,8 +20,11 @@ in a session of its own with only that corner loaded, and without port
 drivers, so the top's own drivers are not counted twice. The hand-off SDC
 gives the port budgets as numbers against the clock pins. The models carry
 the tile's 5% derates, so the top adds none of its own inside them, and their
-area is the tile's cell area, not its outline. No routed
-database exists yet (run C2), so the views have not been built.
+area is the tile's cell area, not its outline. The views of run C3 were
+built from a routed database whose detailed routing was capped and is not
+clean (runs/C3.rst); they serve for trial integration, not hand-off. Their
+port budgets moved by the tile's mean register arrival: core_clk 275 ps
+slow and 186 ps fast, fab_clk 131.8 and 94.5 ps.
 
 2. Placement and pins
 =====================

@@ -39,12 +39,12 @@ for index in source.layer_indexes():
         for shape in top.shapes(index).each():
             canvas.shapes(layers["pins"]).insert(shape.bbox().enlarged(400, 400))
 
-# The router's report gives each violation as "bbox = ( x1, y1 ) - ( x2, y2 )"
+# The router's report gives each violation as "bbox = (x1, y1) - (x2, y2)"
 # in um. A bbox line in any other form stops the picture rather than being
 # left out of it.
 if "drc_path" in globals() and drc_path:
     number = r"(-?[0-9.]+)"
-    pattern = re.compile(r"bbox = \( %s, %s \) - \( %s, %s \)" % (number, number, number, number))
+    pattern = re.compile(r"bbox = \(\s*%s,\s*%s\s*\) - \(\s*%s,\s*%s\s*\)" % (number, number, number, number))
     count = 0
     with open(drc_path) as report:
         for line in report:

@@ -80,3 +80,12 @@ overflow and DRC are not measured before the clock tree and routing.
      - 27,325 after the first routing pass
      - 18,951 after the clock tree, hold buffers 6.8%
      - C2.rst
+   * - C3
+     - GDS (detailed routing capped after three passes) and whole sign-off run
+     - func -1.6 (SS, rec_ready); shift met
+     - -1.6
+     - func -8.0 (FF, 5 endpoints); shift -75.8 (SS, scan inputs)
+     - 0
+     - 1,808 router violations; sign-off DRC 20 markers in 80 sampled windows
+     - 19,363.5 standard cells, hold buffers 8.16%
+     - C3.rst

@@ -9,12 +9,13 @@ CRC, and writes one 512-bit record per window through a two-clock FIFO of
 eight RAMs toward the trace fabric. It is hardened once in ASAP7 as a flat
 hard macro with 16 RAM macros, and the analyzer places four copies.
 
-![Tile after the clock tree](runs/layout.png)
+![Routed tile](runs/layout.png)
 
-The picture shows the tile of run C2 after the clock tree and hold repair:
-eight deskew RAMs at the top of the lane columns in the south band, the four
-back-to-back pairs of record RAMs under the north pins, and the pins in red
-(PHY south, records north, timebase and ring west, scan and test east).
+The picture shows the routed tile of run C3: eight deskew RAMs at the top
+of the lane columns in the south band, the four back-to-back pairs of
+record RAMs under the north pins, the pins in red (PHY south, records
+north, timebase and ring west, scan and test east), and in orange the 1,808
+violations that the capped detailed routing left.
 
 ## Status
 
@@ -22,12 +23,15 @@ The design is **not signed off**. The RTL is frozen (section below). The
 flow runs from the committed files through scan stitching, the clock tree,
 global routing, detailed routing, the final report and GDS (`make
 flow-final`), and `make signoff` runs the whole sign-off and the own checks
-on its result. Run C2 is the first run of that flow on the frozen RTL. It
-reached global routing with no overflow and every own clock target met on
-the clock tree database. Its detailed routing had finished one pass of
-several (27,325 violations left after 51 minutes at 41 GB) and was stopped
-halfway through the second, so no routed database, GDS, hand-off view or
-whole sign-off run exists yet. Every open item is listed in `signoff/pending`.
+on its result. Run C3 is the first run that reached a routed database and
+GDS. Its detailed routing was capped after three passes for time and left
+1,808 violations. On it, the whole sign-off run in both modes passed the
+function, logic, placement, grid, macro, power, parasitics, corner, sdc and
+exceptions checks, and left routing, DRC, LVS (shorts), slack (a few ps in
+func mode, -76 ps shift hold at the scan inputs), electrical, clocks (slew at
+TT), constrained (scan hops between clocks) and IR drop open. The own clock
+report and scan flush pass on the routed database. Every open item, with
+its figure, is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -37,20 +41,23 @@ measured result and the run that measured it. Runs are described under
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 32 bytes per core cycle | 32.0 | bench `workload`, F2 and CI |
-| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass; 98.5% lines, 96.1% branches; 100% and 95% of mutants | F2 and CI |
-| Placed instances | about 50,000 (estimate) | 125,042 synthesized cells; 145,783 instances after the clock tree and repair | C2 |
-| Utilization | 56% starting figure | 55.9% as defined at the floorplan, 59.6% after the clock tree and hold repair | C2 |
-| Outline | rectangle, 1.2:1 | 215.568 x 179.820 um (1.199:1), 38,763.4 um2 | C2 |
-| Insertion delay (SS) | at most 350 ps on core_clk and fab_clk | core_clk mean 332.3 ps, fab_clk 154.7 ps (clock tree database) | C2 |
-| core_clk skew among unscheduled registers | under 80 ps | 44.9 ps at SS, 45.4 ps at FF (clock tree database) | C2 |
-| Scheduled offsets | RAM clock pins and token-loop registers, each within 120 ps and listed | 51 pins, -6.6 to +31.7 ps, each with its slack and reason | C2 |
-| Hold buffers | under 10% of standard-cell area | 6.84% after the clock tree; 4,144 more added at global routing (about 8%, estimate) | C2 |
-| SLVT share | at most 35% of cells | 20.4% | C2 |
-| Global routing | no overflow, signal on M1 to M7 | no overflow, 970,175 um | C2 |
-| Setup and hold in both modes, routed | no violation | not measured on a routed database; -0.76 ps setup at global routing | C2 |
-| IR drop | 1% per rail (the tile's share) | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| Throughput | 32 bytes per core cycle | 32.0 | bench `workload`, C3 and CI |
+| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass; 98.5% lines, 96.1% branches; 100% and 95% of mutants | C3 and CI |
+| Gate-level simulation, equivalence | pass on the final netlist | gatesim, equiv and rtl pass | C3 |
+| Placed instances | about 50,000 (estimate) | 125,042 synthesized cells; 143,889 standard cells and 16 RAMs in the final database | C3 |
+| Utilization | 56% starting figure | 55.9% as defined at the floorplan, 60.9% in the final database | C3 |
+| Outline | rectangle, 1.2:1 | 215.568 x 179.820 um (1.199:1), 38,763.4 um2 | C2, C3 |
+| Insertion delay (SS) | at most 350 ps on core_clk and fab_clk | core_clk mean 309.4 ps, fab_clk 149.4 ps (FF: 199.5, 101.8) | C3 |
+| core_clk skew among unscheduled registers | under 80 ps | 59.6 ps at SS, 61.9 ps at FF | C3 |
+| Scheduled offsets | RAM clock pins and token-loop registers, each within 120 ps and listed | 51 pins, -6.5 to +41.9 ps at SS, each with its slack and reason | C3 |
+| Hold buffers | under 10% of standard-cell area | 8.16% (21,667 buffers) | C3 |
+| SLVT share | at most 35% of cells | 19.8% | C3 |
+| Global routing | no overflow, signal on M1 to M7 | no overflow, 982,373 um | C3 |
+| Detailed routing, DRC | clean | 1,808 router violations after three passes (capped); DRC fails 20 markers in 80 sampled windows | C3 |
+| LVS | clean | 80 shorts | C3 |
+| Setup and hold in both modes, routed | no violation | func: setup -1.6 ps (1 endpoint, SS), hold -8.0 ps (5 endpoints, FF); shift: hold -75.8 ps at the scan inputs | C3 |
+| Clock-pin slew (TT) | at most 60 ps (sign-off's ASAP7 bar) | 1,029 of 21,741 pins over, worst 147.5 ps | C3 |
+| IR drop | 1% per rail (the tile's share) | 2.57% VDD, 2.40% VSS | C3 |
 
 CLOSES_PER_WINDOW is 2, as planned. Synthesis of the full RTL gives
 125,042 cells, two and a half times the requirements' estimate of 50,000
@@ -83,16 +90,24 @@ The following weaknesses are known and open.
   margin of one cycle that no test exercises at its edge.
 - Event counters take three events a cycle and keep up to 255 waiting;
   beyond that, counts are lost (interface specification, section 11.3).
-- No routed database exists yet, so detailed routing, GDS, IR drop, the
-  hand-off views, the whole sign-off run in both modes and the own checks on
-  the routed database (clock report with extracted parasitics, scan flush of
-  the final netlist) are still to be run.
-- The C2 database has a synchronizer's first stage
-  (u_record_fifo.u_release_sync.capture[7]) ahead of a lockup latch, which
-  the sign-off crossings check rejects. The stitch script now keeps such
-  registers off every tree change, not only off chain ends, which gives 12
-  lockup latches in place of C2's 16; the next run from the clock tree stage
-  carries the fix.
+- Run C3's detailed routing was capped after three passes, so its
+  database and GDS are not clean (router violations, DRC markers, 80 LVS
+  shorts). Its sign-off figures for timing, slew and drop rest on that
+  unfinished routing.
+- Found by the C3 sign-off run and not yet fixed in the flow: the scan_in
+  and other test ports (25 in all) have no input buffer, and shift mode's
+  hold at the first scan registers misses by up to 76 ps since the flow
+  repairs func mode only; test_mode and reset port nets reach the clock and
+  reset muxes with up to 513 ps of slew; leaves of 60 registers give clock
+  pins up to 147.5 ps of slew at TT against 60; some scan chain hops cross
+  between clocks without a lockup latch, which leaves func-mode paths into SI
+  pins unbounded; the grid over the RAMs drops 2.4 to 2.6% against 1%.
+- 8 HB1xp67 buffers, which the platform bars, are in the final netlist
+  (run C3), named as slew repair names its buffers. A repair in one of the
+  hooks runs before the flow sets its don't-use list; which one is not yet
+  traced.
+- The pre-route hook buffers endpoints that already meet hold within 0.1 ps
+  of the margin, which cost 6 ps of setup in the flow's estimate (run C3).
 - Shift mode does not check hold on scan registers' D pins, which take SI
   in that mode (the scan flush check proves that every SE pin hangs on
   scan_en through buffers). Those paths cross clock trees whose insertion delays differ
@@ -101,9 +116,10 @@ The following weaknesses are known and open.
   delay, because at zero delay Icarus let a register take its neighbour's
   new value behind a deeper clock branch. The simulation therefore does not
   show whether the lockup latches are needed; shift-mode timing does.
-- Global routing takes 81 minutes, most of it in hold repair with global-route
-  parasitics, and detailed routing over an hour, so a run to GDS takes
-  several hours.
+- A run to GDS takes about five and a half hours on this machine (run C3:
+  global routing 70 minutes, most of it hold repair with global-route
+  parasitics; detailed routing 2 hours at 12 threads and a peak of 43 GB of
+  47), and the whole sign-off run about an hour more.
 
 ## Use
 
