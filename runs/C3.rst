@@ -75,10 +75,11 @@ global-route parasitics found 159 setup endpoints and 2,771 hold
 endpoints, and left setup at +0.53 ps and hold at the 15 ps margin after
 3,866 hold buffers. The stage took 4,208 s, 2,551 s of it in that repair.
 
-Before detailed routing, the hook gave 24 endpoints within 0.1 ps of the
-hold margin one delay buffer each. That moved the flow's setup estimate
-from +0.53 to -5.82 ps: buffers were put on endpoints that already met
-hold by 14.9 ps, for no gain. The hook should buffer only endpoints that
+Before detailed routing, the hook gave 24 endpoints whose hold slack lay
+between 13.7 and 15.0 ps, just under the 15 ps margin, one delay buffer
+each. That moved the flow's setup estimate from +0.53 to -5.82 ps: the
+buffers went to endpoints that already met hold by 13.7 ps or more, for
+little gain. The hook should buffer only endpoints that
 miss hold, and only where setup allows; this is left for the next run.
 
 4. Detailed routing
@@ -103,8 +104,8 @@ C2's first pass had ended at 27,325 (47,062 with rechecks), so the layer
 adjustments took a third of the violations out of the first pass and 18%
 of its time.
 
-Pass 1 left 3,678 violations and pass 2 1,808 (2,325 markers with those to
-be checked again), in 41.6 and 20.6 minutes; the stage took 7,401 s with
+Pass 1 left 2,707 violations (3,678 markers with those to be checked
+again) and pass 2 1,808 (2,325), in 41.6 and 20.6 minutes; the stage took 7,401 s with
 pin access and the pre-route hook, at a peak of 43.3 GB of the machine's
 47 GB. The router's last report:
 
@@ -121,8 +122,8 @@ pin access and the pre-route hook, at a peak of 43.3 GB of the machine's
    Total wire length = 750685 um.
 
 The layout picture (runs/layout.png) marks these violations in orange.
-They are spread over the logic, with a band along the top of the deskew
-RAM row, where the lanes' logic meets the RAM pins. Further passes, which
+They are spread over the logic, with a denser band just above the deskew
+RAM row; its cause has not been traced. Further passes, which
 work only around violations, are the next step; they were capped here for
 time.
 

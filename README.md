@@ -106,8 +106,9 @@ The following weaknesses are known and open.
   (run C3), named as slew repair names its buffers. A repair in one of the
   hooks runs before the flow sets its don't-use list; which one is not yet
   traced.
-- The pre-route hook buffers endpoints that already meet hold within 0.1 ps
-  of the margin, which cost 6 ps of setup in the flow's estimate (run C3).
+- The pre-route hook buffers endpoints that already meet hold by 13.7 ps
+  or more, just under the 15 ps margin, which cost 6 ps of setup in the
+  flow's estimate (run C3).
 - Shift mode does not check hold on scan registers' D pins, which take SI
   in that mode (the scan flush check proves that every SE pin hangs on
   scan_en through buffers). Those paths cross clock trees whose insertion delays differ
