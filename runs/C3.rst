@@ -184,7 +184,8 @@ clocks          fail      clock-pin slew at TT: 1,029 of 21,741 pins over
 electrical      fail      slew on 359 pins (SS) and 611 (FF); 25 ports
                           without a buffer
 sdc             pass      24 of 24
-constrained     fail      func-mode paths into SI pins across clocks unbound
+constrained     fail      func-mode paths into SI pins across clocks
+                          unbound (the lockup latches' false path)
 exceptions      pass
 ==============  ========  =====================================================
 
@@ -299,9 +300,14 @@ Each item below is on the pending list with its figure.
   they need a port buffer and a tree as scan_en has.
 * Clock-pin slew at TT: leaves of 60 registers give up to 147.5 ps against
   the 60 ps bar; smaller clusters or a slew target for the leaves.
-* Chain hops between clocks without a lockup latch leave func-mode SI paths
-  unbounded (constrained); the stitch script must put a latch, or the
-  constraints a bound, on every hop between clocks.
+* Constrained: every chain hop between clocks has its lockup latch, but the
+  func constraints gave the latch outputs a full false path, which removes
+  the bound that a crossing must keep. They now set a bound of the scan_clk
+  period through the latch outputs and no hold check; an own timing session
+  on the C3 database with the new constraints found all 12 hops bounded (by
+  the crossing bounds of crossings.sdc where those reach the SI pin, else
+  by the new one), with over 800 ps of slack. The constrained check judges
+  it on the next routed run.
 * Hold at FF (-8.0 ps on 5 endpoints) and setup at SS (-1.6 ps on one
   rec_ready path): an ECO stage on the routed database.
 * IR drop: straps over and beside the RAMs.

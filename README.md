@@ -29,7 +29,8 @@ GDS. Its detailed routing was capped after three passes for time and left
 function, logic, placement, grid, macro, power, parasitics, corner, sdc and
 exceptions checks, and left routing, DRC, LVS (shorts), slack (a few ps in
 func mode, -76 ps shift hold at the scan inputs), electrical, clocks (slew at
-TT), constrained (scan hops between clocks) and IR drop open. The own clock
+TT), constrained (the lockup latches' false path, since bounded) and IR
+drop open. The own clock
 report and scan flush pass on the routed database. Every open item, with
 its figure, is listed in `signoff/pending`.
 
@@ -99,9 +100,9 @@ The following weaknesses are known and open.
   hold at the first scan registers misses by up to 76 ps since the flow
   repairs func mode only; test_mode and reset port nets reach the clock and
   reset muxes with up to 513 ps of slew; leaves of 60 registers give clock
-  pins up to 147.5 ps of slew at TT against 60; some scan chain hops cross
-  between clocks without a lockup latch, which leaves func-mode paths into SI
-  pins unbounded; the grid over the RAMs drops 2.4 to 2.6% against 1%.
+  pins up to 147.5 ps of slew at TT against 60; the lockup latches' false
+  path left func-mode paths between clocks into SI pins unbounded (now
+  bounded in the constraints, to be judged on the next run); the grid over the RAMs drops 2.4 to 2.6% against 1%.
 - 8 HB1xp67 buffers, which the platform bars, are in the final netlist
   (run C3), named as slew repair names its buffers. A repair in one of the
   hooks runs before the flow sets its don't-use list; which one is not yet
