@@ -51,11 +51,11 @@ if {[llength $lockup_latches] > 0} {
   # scan_out has no hold relation to any functional clock.
   set_false_path -hold -to [get_ports {scan_out[*]}]
 
+  set lockup_outputs [get_pins -of_objects $lockup_latches -filter "direction == output"]
   # A lockup latch only joins two chain segments on different clock trees, and
   # its output reaches nothing but the next register's SI pin. With scan_en low
   # that pin is not sampled, so the crossing is timed in shift mode; here its
   # wires are only bounded, by the scan_clk period, as a crossing must be.
-  set lockup_outputs [get_pins -of_objects $lockup_latches -filter "direction == output"]
   set_max_delay -ignore_clock_latency 10000 -through $lockup_outputs
   # The latch's output has no hold relation to the capturing functional clock.
   set_false_path -hold -through $lockup_outputs
