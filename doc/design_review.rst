@@ -171,9 +171,9 @@ and the bench run or flow run that covers it. Bench runs are named by their
 ==================
 
 Every bench run named in the table exists and passes in run F2, and again
-in the whole sign-off runs of runs C3 and C5 and the release run of run
-C6. The flow findings stand as listed below, with the whole sign-off run of
-run C5 and the release run of run C6.
+in the whole sign-off runs of runs C3, C5 and C7 and the release runs of
+runs C6 and C7. The flow findings stand as listed below, with the whole
+sign-off runs of runs C5 and C7 and the release run of run C7.
 
 =======  ====================================================================
 Id       Status
@@ -189,7 +189,7 @@ R11      the floorplan check holds the macro origins to the grid in CI (run
          P2); run C5's router found pin access for every pin, and
          sign-off's LVS found every pin on its net
 R12      placed setup at SS met on every clock in run P2; routed setup and
-         hold in both modes met in run C5's sign-off run and run C6's
-         release run, the rec_ready enable and the deskew read paths
-         included
+         hold in both modes met in the sign-off runs of runs C5 and C7
+         and in run C7's release run, the rec_ready enable and the deskew
+         read paths included
 =======  ====================================================================

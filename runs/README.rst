@@ -116,3 +116,12 @@ overflow and DRC are not measured before the clock tree and routing.
      - no router violation; no sign-off DRC marker in the judged rules
      - 18,617.8 standard cells, hold buffers 3.16%
      - C6.rst
+   * - C7
+     - GDS (C6's routed database; ECO stage splits two clock leaves by a parallel copy of each driver, then repairs hold) and SIGNOFF PASS, release run
+     - func +8.5 (SS); shift met
+     - 0
+     - func +5.0 (FF); shift +27.8 (SS), +5.0 (FF)
+     - 0
+     - no router violation; no sign-off DRC marker in the judged rules
+     - 18,619.0 standard cells, hold buffers 3.17%
+     - C7.rst

@@ -11,7 +11,7 @@ hard macro with 16 RAM macros, and the analyzer places four copies.
 
 ![Routed tile](runs/layout.png)
 
-The picture shows the routed tile of run C6 with its standard cells coloured
+The picture shows the routed tile of run C7 with its standard cells coloured
 by unit and its 16 RAMs outlined. The lane front ends and deskew logic fill
 the south band around the eight deskew RAMs, the lane merge lies along their
 north edge, and the framer and most of the CRC check fill the middle. The
@@ -23,66 +23,60 @@ grey.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (section below). The
-flow runs from the committed files through scan stitching, the clock tree,
-global routing, detailed routing, an ECO stage, the final report and GDS
-(`make flow-final`), and `make signoff` runs the whole sign-off and the own
-checks on its result.
+**Release 1.0** is declared with the figures of run C7, from the flow of
+commit 2ee42b0. On run C7's final database the whole sign-off run of `make
+signoff` ended with SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt,
+levels and faults not applicable), and `signoff run --release` (the release
+bars) ended with SIGNOFF PASS as well. The clock report at both corners, the scan
+flush and the four-state simulation pass, and every hand-off view builds
+and passes its read-back check. `signoff/pending` is empty. The runs are
+recorded in runs/C7.rst. The RTL is frozen (section below).
 
-Run C6 (flow of commit 0a7d2b7) is the latest. It repeats run C5's flow to
-detailed routing and adds an ECO stage that splits clock nets over the
-typical corner's slew limit. The whole sign-off run of `make signoff` passed
-28 checks, among them slack in both modes, electrical, IR drop (0.85% VDD,
-0.76% VSS), routing, DRC, LVS and mutants, and failed clocks on one item:
-the fab_clk port skew at SS is 47.8 ps against 45.45 ps on 2 of 1,030 port
-registers, the two record FIFO registers that the ECO split gave a buffer
-in series. The clock-pin slew at TT, which run C5 missed on those two
-registers (73.1 ps against 60), now passes. The clock report at both
-corners, the scan flush and the four-state simulation pass. `signoff run
---release` failed on the same clocks item, and its routing rules item was
-killed for lack of memory while the two runs went side by side (runs/C6.rst).
-The one open item is the row in `signoff/pending`. Release 1.0 is not
-declared, since the release run fails while that row stands.
-
-The committed flow is one step ahead of run C6: the ECO stage's split now
-gives the far loads a copy of the leaf driver fed from the driver's own
-input net, in parallel, instead of a buffer in series, so that they keep
-about their arrival. On run C6's routed database the step split the same
-leaf, fed the copy from clknet_2_3__leaf_fab_clock and legalized with two
-cells moved by 1.0 um at most; it has not been routed, timed or signed off.
+The flow runs from the committed files through scan stitching, the clock
+tree, global routing, detailed routing, an ECO stage, the final report and
+GDS (`make flow-final`), and `make signoff` runs the whole sign-off and the
+own checks on its result. Run C7 took run C6's routed database, whose
+stages up to detailed routing the flow of commit 2ee42b0 leaves unchanged,
+through the ECO stage and the final stage. The ECO stage split the two
+clock leaves over the typical corner's slew limit by a copy of each leaf
+driver in parallel, which kept the split registers near their arrival
+(fab_clk port skew at SS 29.7 ps against sign-off's 45.45 ps, where run
+C6's series buffer gave 47.8 ps), and its second round repaired the hold
+miss of 7.24 ps at FF that the copy's branch caused on the parent net.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured result and the run that measured it. Run C6's figures come from the
-flow at commit 0a7d2b7, C5's from commit d6705d4, C4's from commit cb079a9,
-C3's from commit 2820af5. Runs are described under
+measured result and the run that measured it. Run C7's figures come from the
+flow at commit 2ee42b0 (run C6's database up to detailed routing, from
+commit 0a7d2b7), C6's from commit 0a7d2b7, C5's from commit d6705d4, C4's
+from commit cb079a9, C3's from commit 2820af5. Runs are described under
 `runs/`. Figures from before detailed routing rest on estimated parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 32 bytes per core cycle | 32.0 | bench `workload`, C3 and CI |
 | Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass; 98.5% lines, 96.1% branches; 100% and 95% of mutants | C3 and CI |
-| Gate-level simulation, equivalence | pass on the final netlist | gatesim, equiv and rtl pass | C6 |
-| Placed instances | about 50,000 (estimate), corrected to the frozen RTL's 125,042 synthesized cells (specification, section 3.4) | 125,042 synthesized; 130,967 standard cells and 16 RAMs in the final database | C6 |
-| Utilization | 56% starting figure | 55.9% as defined at the floorplan; 58.56% in the final database by the same definition (61.8% as sign-off counts it) | C6 |
-| Outline | at most 38,764 um2, 1.2:1 | 215.568 x 179.820 um (1.199:1), 38,763.4 um2 | C2 to C6 |
-| Insertion delay (SS) | at most 350 ps on core_clk and fab_clk | core_clk mean 309.2 ps, fab_clk 179.5 ps (FF: 202.2, 121.6) | C6 |
-| core_clk skew among unscheduled registers | under 80 ps | 49.6 ps at SS, 46.2 ps at FF | C6 |
-| Scheduled offsets | RAM clock pins and token-loop registers, each within 120 ps and listed | 51 pins, -12.5 to +17.4 ps at SS, -17.5 to +17.3 ps at FF (doc/skew_table.rst) | C6 |
-| Hold buffers | under 10% of standard-cell area | 3.16% (8,070 buffers) | C6 |
-| SLVT share | at most 35% of cells | 22.1% | C6 |
-| Global routing | no overflow, signal on M1 to M7 | no overflow, 999,583 um | C5 and C6 (same stage) |
-| Detailed routing | no violation | none after eight passes and after the ECO stage's four, 764,727 um | C6 |
-| LVS | clean | lvs passes (ASAP7 has no LVS deck; sign-off traces metal to pins) | C6 |
-| Setup and hold in both modes, routed | no violation | func setup +21.3 ps (SS), func hold +0.75 ps (FF); shift hold +29.3 ps (SS) and +0.75 ps (FF), shift setup +868 ps | C6 |
-| Slew | at most 320 ps (Liberty) | electrical passes; every port buffered | C6 |
-| Clock-pin slew (TT) | at most 60 ps (sign-off's ASAP7 bar) | passes; worst pin 47.26 ps in the ECO stage's typical-corner session (C5: 73.1 ps on 2 pins) | C6 |
-| Port skew (sign-off's bar, 5% of the period) | fab_clk at most 45.45 ps | **47.8 ps on 2 of 1,030 port registers** (the split leaf's far registers) | C6 |
-| Constrained | every path between clocks bounded | passes, with the lockup latches' bound | C6 |
-| DRC | clean | no marker in the judged rules | C6 |
-| IR drop | 1% per rail (the tile's share) | 0.85% VDD (5.33 mV), 0.76% VSS (4.78 mV) | C6 |
-| Power | -- | 189.8 mW on the workload at TT, clock 23.0 mW | C6 |
+| Gate-level simulation, equivalence | pass on the final netlist | gatesim, equiv and rtl pass | C7 |
+| Placed instances | about 50,000 (estimate), corrected to the frozen RTL's 125,042 synthesized cells (specification, section 3.4) | 125,042 synthesized; 130,983 standard cells and 16 RAMs in the final database | C7 |
+| Utilization | 56% starting figure | 55.9% as defined at the floorplan; 58.56% in the final database by the same definition (61.8% as sign-off counts it) | C7 |
+| Outline | at most 38,764 um2, 1.2:1 | 215.568 x 179.820 um (1.199:1), 38,763.4 um2 | C2 to C7 |
+| Insertion delay (SS) | at most 350 ps on core_clk and fab_clk | core_clk mean 309.2 ps, fab_clk 182.0 ps (FF: 202.2, 123.9) | C7 |
+| core_clk skew among unscheduled registers | under 80 ps | 48.9 ps at SS, 44.9 ps at FF | C7 |
+| Scheduled offsets | RAM clock pins and token-loop registers, each within 120 ps and listed | 51 pins, -12.5 to +21.2 ps at SS, -17.5 to +17.8 ps at FF (doc/skew_table.rst) | C7 |
+| Hold buffers | under 10% of standard-cell area | 3.17% (8,086 buffers) | C7 |
+| SLVT share | at most 35% of cells | 22.1% | C7 |
+| Global routing | no overflow, signal on M1 to M7 | no overflow, 999,583 um | C5, C6 and C7 (same stage) |
+| Detailed routing | no violation | none after eight passes and after each of the ECO stage's two rounds, 764,720 um | C7 |
+| LVS | clean | lvs passes (ASAP7 has no LVS deck; sign-off traces metal to pins) | C7 |
+| Setup and hold in both modes, routed | no violation | func setup +8.5 ps (SS), func hold +5.0 ps (FF); shift hold +27.8 ps (SS) and +5.0 ps (FF), shift setup +868 ps | C7 |
+| Slew | at most 320 ps (Liberty) | electrical passes; every port buffered | C7 |
+| Clock-pin slew (TT) | at most 60 ps (sign-off's ASAP7 bar) | passes; worst pin 48.5 ps (C5: 73.1 ps on 2 pins) | C7 |
+| Port skew (sign-off's bar, 5% of the period) | fab_clk at most 45.45 ps | 29.7 ps (C6: 47.8 ps on 2 of 1,030 port registers) | C7 |
+| Constrained | every path between clocks bounded | passes, with the lockup latches' bound | C7 |
+| DRC | clean | no marker in the judged rules | C7 |
+| IR drop | 1% per rail (the tile's share) | 0.85% VDD (5.33 mV), 0.76% VSS (4.78 mV) | C7 |
+| Power | -- | 189.8 mW on the workload at TT, clock 23.0 mW | C7 |
 
 CLOSES_PER_WINDOW is 2, as planned. Synthesis of the frozen RTL gives
 125,042 cells, two and a half times the requirements' early estimate of
@@ -114,14 +108,10 @@ The following weaknesses are known and open.
   margin of one cycle that no test exercises at its edge.
 - Event counters take three events a cycle and keep up to 255 waiting;
   beyond that, counts are lost (interface specification, section 11.3).
-- Run C6's fab_clk port skew at SS is 47.8 ps against 45.45 ps on two
-  record FIFO registers (u_record_fifo/skid_data[10] and [29]), which the
-  ECO stage split off their 155 um leaf with a BUFx24 in series, which put
-  skid_data[10] at 227.3 ps against C5's latest fab_clk arrival of
-  209.8 ps. A buffer that takes its input from the leaf driver's own
-  input, in parallel, would keep their arrival; that is the next change.
-- Func hold at FF is met by 0.75 ps only (run C6), on a hold margin of
-  11 ps in the flow.
+- Func hold at FF is met by 5.0 ps and func setup at SS by 8.5 ps (run
+  C7), the tile's timing alone. Flat timing of the four copies in the top
+  was not run; it is the top's check, and the worst hold endpoint is a
+  write-data pin of record RAM slice 1.
 - Global placement pads every cell by one site on each side. It cut the
   router's pin access from 9.8 minutes to 14 s, but not its first pass
   (18,228 violations in C4 and 35,954 in C5, against C3's 18,590), which
@@ -134,12 +124,14 @@ The following weaknesses are known and open.
   delay, because at zero delay Icarus let a register take its neighbour's
   new value behind a deeper clock branch. The simulation therefore does not
   show whether the lockup latches are needed; shift-mode timing does.
-- A run to GDS takes about five hours on this machine (run C6: synthesis
-  12 minutes, floorplan 4, global placement 15, detailed placement 6, clock
-  tree 11, global routing 36, detailed routing 2 hours 3 minutes at 12
-  threads and a peak of 43 GB of 47, ECO stage with a clock split 74, final
-  12), and the whole sign-off run about an hour more. An ECO stage that only
-  measures takes 7 minutes.
+- A run to GDS takes about five and a half hours on this machine (run C6:
+  synthesis 12 minutes, floorplan 4, global placement 15, detailed
+  placement 6, clock tree 11, global routing 36, detailed routing 2 hours
+  3 minutes at 12 threads and a peak of 43 GB of 47; run C7: ECO stage with
+  a clock split and a hold repair round 1 hour 54 minutes, at a peak of
+  46 GB, final 12), and the whole sign-off run 45 minutes more at 12
+  threads. Each ECO round that changes cells routes the whole die again
+  (45 minutes); an ECO stage that only measures takes 7 minutes.
 
 ## Use
 
