@@ -149,11 +149,15 @@ build/signoff/clocks_c7) judged the clock items alone with the previous
 pending row still in place: every clock item passed, and the check failed
 only because nothing failed under the row. The row was then removed.
 
-runs/signoff.csv still holds run C5's recorded figures. Every figure of
-this run lies within the record's 2% (setup slack +8.5 ps against +21.3 ps
-recorded, inside 2% of the period, 20 ps). The record was not renewed: a
-run with --record is a whole run of its own (about 44 minutes here), and it
-was not run.
+The whole run and the release run compared their figures with run C5's
+record, and every figure lay within its 2% (setup slack +8.5 ps against
++21.3 ps recorded, inside 2% of the period, 20 ps). A third whole run,
+`signoff run signoff/pcie_rx_tile.toml --record -j 8 --out
+build/signoff/record`, then ended SIGNOFF PASS (28 checks, record not
+applicable in a recording run) and wrote run C7's figures to
+runs/signoff.csv: cell area 18,619 um2, setup slack +8.481 ps, hold slack
++5.047 ps, power 189.848 mW and wire length 764,720 um changed, the other
+nine figures did not.
 
 After it, alone on the machine, `signoff run signoff/pcie_rx_tile.toml
 --release -j 12 --out build/signoff/release` judged the same database with
@@ -220,5 +224,4 @@ skipped (core, fab, ring) failed as it must. `make signoff` exited 0.
 -------------------
 
 The stages up to detailed routing were not run again for C7; run C6 ran them
-from an empty build folder with the same committed inputs. runs/signoff.csv
-was not renewed with --record (section 4).
+from an empty build folder with the same committed inputs.
