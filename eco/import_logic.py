@@ -244,6 +244,7 @@ def main():
         lasts.add(flops[-1].getName())
         chain_of.update((f.getName(), chain) for f in flops)
     ends = firsts | lasts
+    end_clocks = {block.findInst(name).findITerm("CLK").getNet().getName() for name in ends}
     leaving = {register.split("$_")[0] for register in patch["removed_registers"]}
     # Lengths that the chains will have once the removed registers have left
     expected = collections.Counter(chain_of.values())
@@ -292,6 +293,14 @@ def main():
             sys.exit(f"import_logic: no old register on the clock of {name}")
         module = plain_name(valid[0].getName()).rsplit("/", 1)[0]
         valid = [p for p in valid if plain_name(p.getName()).rsplit("/", 1)[0] == module]
+        # A clock net that also clocks a chain's first or last register is
+        # left alone where another peer allows: a load added to it moves that
+        # register's clock, and with it the scan ports' timing in the views.
+        quiet = [p for p in valid if p.findITerm("CLK").getNet().getName() not in end_clocks]
+        if quiet:
+            valid = quiet
+        else:
+            print(f"eco11: scan new register {name} shares a clock net with a chain's end")
         peer = min(valid, key=lambda p: expected[chain_of[p.getName()]])
         expected[chain_of[peer.getName()]] += 1
         inst = odb.dbInst_create(block, master, db_name(name))

@@ -39,7 +39,7 @@ ECO_RTL           = $(shell python3 -c 'import json,sys; print(" ".join(json.loa
                       $(ECO_DESIGN_JSON) 2>/dev/null)
 ECO_SYNTH_INPUTS  = $(ECO_DESIGN_JSON) $(ECO_RTL) <($(call flow_settings,$(SYNTH_SETTINGS)))
 ECO_SCRIPTS       = eco/cone_diff.py eco/import_logic.py eco/measure.tcl eco/place.tcl eco/route_full.tcl \
-                    eco/repair.tcl eco/finish.tcl eco/route_clear_pins.txt
+                    eco/repair.tcl eco/finish.tcl eco/route_clear_pins.txt eco/fixed_wires.tcl
 ECO_LAYOUT_INPUTS = $(ECO_STAMPS)/synth $(ECO_START) $(ECO_OLD_SYNTH) $(ECO_SCRIPTS) $(FLOW_SDC) \
                     <($(call flow_settings,$(ECO_SETTINGS)|$(ROUTE_SETTINGS)|$(FINAL_SETTINGS))) <(echo $(ECO_ROUTE_CORES))
 

@@ -135,6 +135,18 @@ foreach net [$block getNets] {
 }
 puts "eco11: route nets without wires [llength $::open_nets]"
 
+# Kept clock wires are held FIXED through the route (fixed_wires.tcl): run
+# E3's router routed 26 clock nets again, the clock roots among them, whose
+# pins had not changed
+source $::env(TILE_ECO_DIR)/fixed_wires.tcl
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    lappend held $net
+  }
+}
+eco_fix_wires $held
+
 set_thread_count $::env(NUM_CORES)
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
@@ -168,6 +180,7 @@ for {set attempt 1} {1} {incr attempt} {
   eco_step "attempt $attempt"
 }
 eco_step "detailed route"
+eco_restore_wires
 
 if {![design_is_routed]} {
   error "route_full: unrouted nets after detailed routing"
