@@ -12,9 +12,9 @@ ECO_CONFIG   = signoff/pcie_rx_tile_eco.toml
 ECO_SIGNOFF  = signoff run $(ECO_CONFIG) -j $(JOBS)
 ECO_SOURCES  = rtl model tb tests design.json
 # Name of the ECO run whose figures the generated documents carry
-ECO_RUN     ?= E3
+ECO_RUN     ?= E4
 
-.PHONY: eco-tree eco-frozen-tree eco-model-test eco-function eco-frozen-bench eco-frozen-bench-case eco-fourstate \
+.PHONY: eco-fixed-wires-case eco-tree eco-frozen-tree eco-model-test eco-function eco-frozen-bench eco-frozen-bench-case eco-fourstate \
         eco-signoff eco-views eco-scan-flush eco-clock-report
 
 # ------------------------------------------------------------------------------
@@ -61,6 +61,14 @@ eco-frozen-bench-case:
 	@grep -q "^frozen-bench: run/test=framing_8b10b is pass" build/eco/frozen_bench_case.log \
 	   || { cat build/eco/frozen_bench_case.log; echo "eco-frozen-bench-case: rejected for another reason"; exit 1; }
 	@echo "eco-frozen-bench-case: the patched RTL's run rejected as expected"
+
+# The held clock wires' write-back must name a wire whose geometry changed.
+# It reads release 1.0's final database, so CI, which builds no final
+# database, does not run it.
+eco-fixed-wires-case: $(FLOW_RESULTS)/6_final.odb
+	ECO_FIXED_WIRES_ODB=$(FLOW_RESULTS)/6_final.odb ECO_FIXED_WIRES_TCL=eco/fixed_wires.tcl \
+	  openroad -exit -no_splash tests/cases/eco_fixed_wires/moved_point.tcl 2>&1 | grep -E '^(eco11|moved_point):'; \
+	  exit $${PIPESTATUS[0]}
 
 eco-fourstate: eco-tree
 	BUILD_DIR=$(CURDIR)/build/eco/fourstate DESIGN_JSON=$(ECO_TREE)/design.json \

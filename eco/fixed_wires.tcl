@@ -12,6 +12,13 @@
 # again. The rule keeps the layer's default width, so the wire that the
 # router reads is the drawn one.
 #
+# A new or resized cell can sit under a kept clock wire: SDFHx1's SE, SI
+# and D pins have M2 shapes, and run E4 held clknet_4_7_0_ring_clock over
+# the new register dllp_crc_step[3], whose SE pin it then shorted, which
+# the router, with both sides fixed, did not report. A clock wire that
+# comes within a margin of such a cell on M1 to M3 is therefore left free
+# (eco_wire::over_cells).
+#
 # eco_fix_wires types the wire of each given net FIXED and records it;
 # eco_restore_wires writes each recorded wire back as it was, after checking
 # that the router left its geometry as recorded.
@@ -145,9 +152,77 @@ proc eco_wire::geometry {ops} {
   return $shapes
 }
 
-proc eco_fix_wires {nets} {
+# Cells as buckets of a 2 um grid, each bucket listing the boxes, grown by
+# the margin, of the cells that reach into it
+proc eco_wire::buckets {insts margin} {
+  set step 2000
+  set buckets [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set i [expr {$x0 / $step}]} {$i <= $x1 / $step} {incr i} {
+      for {set j [expr {$y0 / $step}]} {$j <= $y1 / $step} {incr j} {
+        dict lappend buckets "$i,$j" [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  return $buckets
+}
+
+# Whether a wire's paths or vias on M1 to M3 reach into a bucketed box. A
+# path's segment runs between its consecutive points; a via sits at a point.
+proc eco_wire::over_cells {ops buckets} {
+  set step 2000
+  set low 0
+  set last {}
+  foreach item $ops {
+    set kind [lindex $item 0]
+    if {$kind eq "path"} {
+      set low [expr {[[lindex $item 1] getName] in {M1 M2 M3}}]
+      set last {}
+      continue
+    }
+    if {$kind in {via tech_via}} {
+      set low 1
+      continue
+    }
+    if {$kind ni {point point_ext} || !$low} {
+      continue
+    }
+    lassign $item - x y
+    if {![llength $last]} {
+      set last [list $x $y]
+    }
+    lassign $last px py
+    set x0 [expr {min($x, $px)}]
+    set x1 [expr {max($x, $px)}]
+    set y0 [expr {min($y, $py)}]
+    set y1 [expr {max($y, $py)}]
+    for {set i [expr {$x0 / $step}]} {$i <= $x1 / $step} {incr i} {
+      for {set j [expr {$y0 / $step}]} {$j <= $y1 / $step} {incr j} {
+        if {![dict exists $buckets "$i,$j"]} {
+          continue
+        }
+        foreach box [dict get $buckets "$i,$j"] {
+          lassign $box bx0 by0 bx1 by1
+          if {$x1 >= $bx0 && $x0 <= $bx1 && $y1 >= $by0 && $y0 <= $by1} {
+            return 1
+          }
+        }
+      }
+    }
+    set last [list $x $y]
+  }
+  return 0
+}
+
+proc eco_fix_wires {nets {buckets {}}} {
   set fixed 0
   set skipped {}
+  set free {}
   foreach net $nets {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
@@ -158,6 +233,10 @@ proc eco_fix_wires {nets} {
       lappend skipped [$net getName]
       continue
     }
+    if {[dict size $buckets] && [eco_wire::over_cells $ops $buckets]} {
+      lappend free [$net getName]
+      continue
+    }
     set eco_wire::recorded([$net getName]) $ops
     eco_wire::encode $net $ops FIXED
     if {[eco_wire::geometry [eco_wire::record [$net getWire]]] ne [eco_wire::geometry $ops]} {
@@ -165,7 +244,10 @@ proc eco_fix_wires {nets} {
     }
     incr fixed
   }
-  puts "eco11: route wires held FIXED $fixed, not held (junctions) [llength $skipped]"
+  puts "eco11: route wires held FIXED $fixed, not held (over changed cells) [llength $free], not held (junctions) [llength $skipped]"
+  foreach name $free {
+    puts "eco11: route wire of $name not held: it passes over a new or resized cell"
+  }
   foreach name $skipped {
     puts "eco11: route wire of $name not held: it has junctions"
   }

@@ -145,7 +145,23 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
-eco_fix_wires $held
+# The cells that the import and the repair added or resized
+set changed_cells {}
+foreach file {5_4_eco_changes.txt 5_4_eco_repair_cells.txt} {
+  set stream [open $::env(RESULTS_DIR)/$file]
+  foreach line [split [read $stream] \n] {
+    # Names hold escaped brackets, so lines are matched, not read as lists
+    if {[regexp {^(added|resized) (\S+)} $line -> kind name]} {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        lappend changed_cells $inst
+      }
+    }
+  }
+  close $stream
+}
+puts "eco11: route cells added or resized [llength $changed_cells]"
+eco_fix_wires $held [eco_wire::buckets $changed_cells [$block micronsToDbu 0.2]]
 
 set_thread_count $::env(NUM_CORES)
 for {set attempt 1} {1} {incr attempt} {
