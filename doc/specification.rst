@@ -527,7 +527,11 @@ scan registers. The scan chains change as follows (section 10):
   alone. Hold buffers that shift-mode repair shares with a functional load
   stay on the functional net.
 - A new register goes into a chain right before a released register of its
-  own module on its own clock tree, of the shortest chain among them.
+  own module on its own clock tree, of the shortest chain among them. It
+  takes that register's clock net, and of the registers that qualify, one
+  whose clock net clocks no chain's first or last register: a load added
+  to such a net moves that register's clock and with it a scan port's
+  timing in the views.
 - No chain's first or last register changes, so the scan ports' timing
   stays the release's. Two removed backlog registers end chains; they stay
   as scan registers without a function, their data input tied low, and
@@ -552,8 +556,28 @@ wires on the open nets. Timing repair runs before routing, on the extraction of 
 database, where the changed nets have only their pins' load. Every net
 that kept its wires is held from the repair, and so are the clock nets and
 the rec_ready tree, whose trunk took a hold buffer and 31 ps of setup in
-run C7's ECO stage (runs/C7.rst, section 7). The changed nets are then
-routed in one pass of the global and the detailed router. The detailed
+run C7's ECO stage (runs/C7.rst, section 7). Slew and capacitance, hold
+and setup are repaired on that extraction first. The changed nets' wires
+are then judged on placement estimates: a net over 60% of the slew limit
+(192 ps of 320 ps at SS) first gets the smallest stronger size of its
+driver that brings it under, without pushing the driver's input net over,
+and only a net still over 80% of the limit is buffered. The estimates read
+low on long nets (410 to 551 ps against 479 to 559 ps on run E3's
+extraction for the 42 increment nets to the register ring), hence the
+margins; sizing adds no net to route, and each buffer adds one. Hold is
+not repaired on the estimates: a trial did so and left -23 ps.
+
+The changed nets are then routed in one pass of the global and the
+detailed router. The kept clock wires are held FIXED through the detailed
+route, and written back afterwards exactly as they were. The router reads
+a kept wire at the layer's default spacing, so the release's clock nets,
+whose non-default rule doubles the spacing except at the tapers near
+their pins, looked faulty to it, and run E3 routed 26 of them again,
+though their pins had not changed, the clock roots among them. A kept
+clock wire that comes within 0.2 um of a cell that the import or the
+repair added or resized, on M1 to M3, is left free: such a cell can sit
+under it with pins on M2 (SDFHx1's D, SE and SI), and in run E4 a held
+wire shorted a new register's SE pin without the router reporting it. The detailed
 router's first pass visits the whole die however few nets are open, so the
 route takes about half an hour and 40 GB at eight threads. Routing in a
 window with the other wires held as fixed shapes would have scaled with the

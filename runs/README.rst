@@ -161,3 +161,12 @@ overflow and DRC are not measured before the clock tree and routing.
      - no router violation
      - 874 cells added, 1,176 removed, 2,776 nets routed again
      - E3.rst
+   * - E4
+     - release 1.1 ECO with slew sized on placement estimates and the kept clock wires held, to GDS; crossings, electrical, frozen, equiv and goals PASS; whole sign-off stopped after lvs FAIL (a held clock wire shorted a new register's M2 pin)
+     - func +9.2 (SS, stage's own timing)
+     - 0
+     - func +5.1 (FF, stage's own timing)
+     - 0
+     - no router violation
+     - 888 cells added, 1,176 removed, 2,745 nets routed again
+     - E4.rst

@@ -183,17 +183,17 @@ The following weaknesses are known and open.
   of both ECO stages pass over the whole die and peak near the machine's
   47 GB (runs C7 and E1).
 - Run time with release 1.1. A clean `make signoff` with the ECO has not
-  been timed. Release 1.1's ECO stage took 3,176 s in run E3 (synthesis
-  265 s before it in run E1), and its whole sign-off run 25 min 18 s at 8
-  jobs, with 18.2 GB at its largest process. Added to this machine's
-  rebuild of release 1.0 (2 h 27 min) and the review's release sign-off
-  (2,783 s), with about ten minutes each for the two releases' views and
-  own checks, the total is about 5 h 15 min; on the review's slower day
-  (7 h 35 min for release 1.0 alone) it would be about 9 h 25 min, over
-  the eight hours asked. `make signoff` runs the two sign-off runs one
-  after the other. Running them side by side after the ECO's route, which
-  the ECO's sign-off run's use of about 20 GB of the machine's 47 suggests
-  is possible, is not implemented or measured.
+  been timed. Release 1.1's ECO stage took 3,607 s in run E4 (3,176 s in
+  E3; synthesis 265 s before it in run E1), and its whole sign-off run
+  25 min 18 s at 8 jobs in run E3, with 18.2 GB at its largest process.
+  Added to this machine's rebuild of release 1.0 (2 h 27 min) and the
+  review's release sign-off (2,783 s), with about ten minutes each for the
+  two releases' views and own checks, the total is about 5 h 20 min; on
+  the review's slower day (7 h 35 min for release 1.0 alone) it would be
+  about 9 h 30 min, over the eight hours asked. The two sign-off runs can
+  go side by side (`make signoff SIDE_BY_SIDE=1`), which would save about
+  25 min, but run E4's pair peaked at 46.1 GB of the machine's 47, so
+  `make signoff` runs them one after the other by default (runs/E4.rst).
 
 ## Use
 
@@ -205,13 +205,14 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation, the bad cases of the scan flush, the clock report, the abstract and the hand-off constraints, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make` | the flow from the committed files to GDS, and the hand-off views |
-| `make signoff` | the same, then `signoff run` whole in both modes, the clock report at both corners, the scan flush of the final netlist and the four-state simulation, then the same for release 1.1 (`make eco-signoff`) with the comparison of the two releases' views; it fails unless all pass |
+| `make signoff` | the same, then the release 1.1 ECO stage and its views, then `signoff run` whole for both releases, one after the other (side by side with `SIDE_BY_SIDE=1`), then for each release the clock report at both corners, the scan flush of the final netlist and the four-state simulation, and the comparison of the two releases' views; it fails unless all pass |
 | `make views` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of the routed tile, in `build/views/` |
 | `make clock-report` | insertion delay, skew, the skew table, hold-buffer and SLVT shares and utilization from the final database with sign-off's parasitics |
 | `make scan-flush` | traces the 16 chains in the final netlist, checks that every SE pin is driven from scan_en through buffers, and flushes a pattern through each chain (Icarus) |
 | `make cases` | regenerates `tests/cases/` from `tests/gen_cases.py` |
 | `make eco-function`, `make eco-frozen-bench` | release 1.1's function checks on the patched copy, and its bench on release 1.0's RTL |
-| `make eco-layout`, `make eco-signoff` | the release 1.1 ECO on release 1.0's final database, and its sign-off and own checks |
+| `make eco-layout`, `make eco-signoff` | the release 1.1 ECO on release 1.0's final database, and its sign-off and own checks alone |
+| `make eco-fixed-wires-case` | the ECO route's write-back of held clock wires on a bad input (one point of a held wire moved), on release 1.0's final database; not in CI, which builds no final database |
 
 Build products go to `build/`, which may be a link to a cache folder.
 
