@@ -394,23 +394,32 @@ abstract's pins and obstructions and the top's floorplan stand. The
 timing models do change. ``make views-compare`` compares every
 pin, arc and capacitance of the two releases' abstracts and models at both
 corners, with a tolerance of 1 ps or 1% on arcs and 0.01 fF or 1% on
-capacitances, and it finds 77 differences (run E3, runs/E3.rst; run E2
-gave the same pins):
+capacitances, and it finds 67 differences (run E5, runs/E5.rst; run E3
+gave 77):
 
 ==========================  =======================  ===================================
 Pins                        Change                   Cause
 ==========================  =======================  ===================================
-scan_out[11]                capacitance 10.5 to      the port buffer's output also fed
-                            0.47 fF                  release 1.0's backlog logic, which
-                                                     the ECO removes
-ring_clk, ring_in_*,        1.0 to 1.4 ps            the router rewired parts of the
-ring_rst_n                                           ring clock's root nets
-                                                     (clknet_0_ring_clock, ring_clock)
-scan_in[11] to [13], [15]   setup arcs -2.8 to       not traced; the connections of
-                            +8.8 ps (SS)             these ports' nets are unchanged
-scan_out[4], [6] to [8]     clock-to-output +2.2 to  not traced; the connections on the
-                            +9.8 ps                  way to the port are unchanged
-ring_out_data[0], [5], [6], capacitance +0.01 to     not traced; their own wires are
+scan_out[11]                capacitance 9.7 to       the port's net also fed release
+                            0.47 fF (SS)             1.0's backlog logic, which the ECO
+                                                     removes; the chain's last register
+                                                     stays without a function
+ring_clk, ring_in_*,        1.0 to 1.5 ps            the ring clock's roots
+ring_rst_n                                           (ring_clock, clknet_0_ring_clock)
+                                                     pass over changed cells, so the
+                                                     route was free to rewire them,
+                                                     and did: 4 clock nets with
+                                                     unchanged pins were routed again
+                                                     (run E3: 30)
+scan_in[11] to [13]         setup arcs -2.9 to       the chains' first registers are
+                            +4.1 ps (SS)             kept, and their data and scan nets
+                                                     are unchanged; their clock nets
+                                                     also clock removed backlog
+                                                     registers (not traced further)
+scan_out[4], [7], [8]       clock-to-output +2.8 to  not traced; the chains' last
+                            +9.1 ps                  registers are kept, and are clocked
+                                                     by the ring clock (see above)
+ring_out_data[0], [5],      capacitance +0.01 to     not traced; their own wires are
 ring_out_valid              +0.03 fF                 unchanged
 ==========================  =======================  ===================================
 

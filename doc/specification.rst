@@ -624,5 +624,6 @@ the change: in run E1, 1,178 deleted nets, 925 new ones and 1,199 released
 nets with new wires made 3,294 (runs/E1.rst). The bound stays as derived.
 Run E2 cut the nets that the scan balance reconnects (section 11.2) and
 reached 2,804; run E3 cleared only the nets near the pin that stops the
-detailed router (section 11.2) and reached 2,776 (runs/E2.rst,
-runs/E3.rst).
+detailed router (section 11.2) and reached 2,776; run E5 held the kept
+clock wires through the route and reached 2,749 (runs/E2.rst,
+runs/E3.rst, runs/E5.rst).

@@ -48,7 +48,13 @@ for memory at the start of its first pass, because a dry run of ``make
 signoff`` (``make -n``) started both sign-off runs beside it (recipes that
 call ``$(MAKE)`` run under ``-n``), and it wrote the ECO stage's stamp
 without the stage having run. The stamp was removed and the stage run
-again whole; the figures below are that run's.
+again whole; the figures below are that run's. Of the two sign-off runs
+so started, release 1.1's ran on run E3's database and was killed for
+memory; release 1.0's ran whole on its unchanged database (run C7) from
+03:11 to 03:35 UTC and ended with ``SIGNOFF PASS pcie_rx_tile: 29 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults``, setup
++8.481 ps and hold +5.047 ps. Its report folder was emptied by the next
+run into it (section 2); the verdict above was read from its log before.
 
 1. Stage
 --------

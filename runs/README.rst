@@ -170,3 +170,12 @@ overflow and DRC are not measured before the clock tree and routing.
      - no router violation
      - 888 cells added, 1,176 removed, 2,745 nets routed again
      - E4.rst
+   * - E5
+     - release 1.1 ECO with the clock wires over changed cells left free, to GDS; whole ECO sign-off PASS (29 checks), clock report, scan flush and four-state PASS; views differ at 67 points
+     - func +8.5 (SS)
+     - 0
+     - func +5.0 (FF)
+     - 0
+     - no router violation
+     - 888 cells added, 1,176 removed, 2,749 nets routed again
+     - E5.rst

@@ -30,7 +30,9 @@ levels and faults not applicable), and `signoff run --release` (the release
 bars) ended with SIGNOFF PASS as well. The clock report at both corners, the scan
 flush and the four-state simulation pass, and every hand-off view builds
 and passes its read-back check. `signoff/pending` is empty. The runs are
-recorded in runs/C7.rst. The RTL is frozen (section below).
+recorded in runs/C7.rst. The RTL is frozen (section below). The whole
+sign-off run was repeated on the same database during run E4, and ended
+with SIGNOFF PASS and 29 checks again (runs/E4.rst).
 
 **Release 1.1** counts every event of every window (interface
 specification, section 11.4), and the ID register's release field reads 2.
@@ -42,37 +44,35 @@ changed, and writes the GDS (specification, section 11). Its bench fails
 on release 1.0's RTL as intended and passes on the patched RTL
 (runs/F3.rst).
 
-**Release 1.1 is not signed off.** Its latest ECO, run E3 (ECO scripts of
-commit 9546475), met every goal of its own, kept every released cell's place and clock, and
-is equivalent to the patched netlist, with func setup +8.48 ps at SS and
-hold +5.05 ps at FF as in release 1.0. Its whole sign-off run gave
-SIGNOFF FAIL with 27 checks passed and two failed (runs/E3.rst):
-crossings, because a removed register kept as the head of chain 12 took
-scan_in[12] on its data input, and electrical, because slew was repaired
-before routing without the changed nets' wire load (84 pins over 320 ps at
-SS, worst 559 ps). The clock report at both corners, the scan flush and the
-four-state simulation pass on it, and the view comparison
-finds 77 differences at the boundary (integration notes, section 10).
-The crossings fix (a kept chain end's data input tied low) is committed in
-eco/import_logic.py and was run through the import only. For the slew
-failure, a trial of repairing slew on placement estimates fixed the slews
-but stopped the hold repair that followed (runs/E3.rst), so no fix is
-committed. A new ECO run and its sign-off are the next step. `make signoff` runs release 1.0 and then
-the ECO, and fails until both pass.
+Release 1.1 is declared with the figures of run E5, from the ECO
+scripts of commit 06c81c7 on release 1.0's final database (run C7). Its
+own whole sign-off run (signoff/pcie_rx_tile_eco.toml) ended with SIGNOFF
+PASS: 29 checks passed, its [frozen] table among them, every goal met, and
+antenna, rebuilt, levels, faults and record not applicable (runs/E5.rst).
+The clock report at both corners, the scan flush and the four-state
+simulation pass on its database, and its hand-off views build and pass
+their read-back checks (`make eco-views`). Runs E1 to E4 are the attempts
+before it (runs/E1.rst to runs/E4.rst). The boundary is not unchanged:
+`make views-compare` finds 67 differences between the two releases'
+models (ring clock paths of 1.0 to 1.5 ps, scan port arcs of up to 9.1 ps,
+scan_out[11]'s capacitance, three ring outputs' capacitance by 0.01 to
+0.03 fF; integration notes, section 10), so that own check fails and
+`make signoff` fails with it. A top timed with release 1.0's models has to
+be timed again with release 1.1's.
 
-| Release 1.1 target (specification, section 11.3) | Goal | Run E3 |
+| Release 1.1 target (specification, section 11.3) | Goal | Run E5 |
 |---|---|---|
-| Cells added | at most 1,700 | 874 |
+| Cells added | at most 1,700 | 888 |
 | Cells removed | at most 1,800 | 1,176 |
 | Cells resized | at most 100 | 1 |
-| Nets routed again | at most 2,800 | 2,776 (E1: 3,294; E2: 2,804) |
+| Nets routed again | at most 2,800 | 2,749 (E1: 3,294; E2: 2,804; E3: 2,776; E4: 2,745) |
 | Func setup at SS | at least +3.5 ps | +8.48 ps |
 | Func hold at FF | at least +3.0 ps | +5.05 ps |
 | Ports, pins, pin order, outline, clock tree, placement of released cells ([frozen]) | kept, except the changed logic | frozen passes, 82 clock-tree and 1,176 placement changes in the except list |
 | Equivalence with the patched netlist | every register | equiv passes (6 of 6 items) |
 | Clock report, scan flush, four-state simulation | pass | all three pass |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: crossings, electrical (27 checks pass) |
-| Boundary unchanged (`make views-compare`) | no difference | 77 differences: FAIL (integration notes, section 10) |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| Boundary unchanged (`make views-compare`) | no difference | 67 differences: FAIL (integration notes, section 10) |
 
 The flow runs from the committed files through scan stitching, the clock
 tree, global routing, detailed routing, an ECO stage, the final report and
@@ -182,16 +182,23 @@ The following weaknesses are known and open.
   varies by about a factor of two between sessions. The detailed routes
   of both ECO stages pass over the whole die and peak near the machine's
   47 GB (runs C7 and E1).
+- Release 1.1's two tie nets, which hold the kept chain ends' data inputs
+  low, are named with a slash at the top level
+  (tie_u_record_builder/u_lcrc_count/eco11_backlog[2] and its ECRC twin).
+  The views' SPEF reader takes the slash for a hierarchy and warns 16
+  times (STA-1650), so release 1.1's models time those two nets without
+  their wire (runs/E5.rst).
 - Run time with release 1.1. A clean `make signoff` with the ECO has not
-  been timed. Release 1.1's ECO stage took 3,607 s in run E4 (3,176 s in
-  E3; synthesis 265 s before it in run E1), and its whole sign-off run
-  25 min 18 s at 8 jobs in run E3, with 18.2 GB at its largest process.
-  Added to this machine's rebuild of release 1.0 (2 h 27 min) and the
-  review's release sign-off (2,783 s), with about ten minutes each for the
-  two releases' views and own checks, the total is about 5 h 20 min; on
-  the review's slower day (7 h 35 min for release 1.0 alone) it would be
-  about 9 h 30 min, over the eight hours asked. The two sign-off runs can
-  go side by side (`make signoff SIDE_BY_SIDE=1`), which would save about
+  been timed. Release 1.1's ECO stage took 3,251 s in run E5 (3,607 s in
+  E4, 3,176 s in E3; synthesis 265 s before it in run E1), and its whole
+  sign-off run 27 min 18 s at 8 jobs in run E5, with at most 30.7 GB of
+  the machine's memory in use, its views being built beside it. Added to
+  this machine's rebuild of release 1.0 (2 h 27 min) and the review's
+  release sign-off (2,783 s), with about ten minutes each for the two
+  releases' views and own checks, the total is about 5 h; on the
+  review's slower day (7 h 35 min for release 1.0 alone) it would be about
+  9 h 20 min, over the eight hours asked. The two sign-off runs can go
+  side by side (`make signoff SIDE_BY_SIDE=1`), which would save about
   25 min, but run E4's pair peaked at 46.1 GB of the machine's 47, so
   `make signoff` runs them one after the other by default (runs/E4.rst).
 
