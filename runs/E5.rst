@@ -69,6 +69,12 @@ resized 1 (at most 100), nets routed again 2,749 (at most 2,800), func
 setup +8.481 ps at SS (at least +3.5), func hold +5.047 ps at FF (at least
 +3.0). The figures are in runs/signoff.csv (``--record``).
 
+``signoff run signoff/pcie_rx_tile_eco.toml --release -j 7`` (the
+release bars, with nothing pending) then ran beside CI, from 07:06 to
+07:38 UTC, and ended with ``SIGNOFF PASS pcie_rx_tile-eco: 30 passed;
+not applicable: antenna, rebuilt, levels, faults``, the record check
+comparing the figures with runs/signoff.csv.
+
 3. Own checks
 -------------
 

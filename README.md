@@ -48,7 +48,9 @@ Release 1.1 is declared with the figures of run E5, from the ECO
 scripts of commit 06c81c7 on release 1.0's final database (run C7). Its
 own whole sign-off run (signoff/pcie_rx_tile_eco.toml) ended with SIGNOFF
 PASS: 29 checks passed, its [frozen] table among them, every goal met, and
-antenna, rebuilt, levels, faults and record not applicable (runs/E5.rst).
+antenna, rebuilt, levels, faults and record not applicable, and
+`signoff run --release` (the release bars) ended with SIGNOFF PASS and 30
+checks, the recorded figures compared among them (runs/E5.rst).
 The clock report at both corners, the scan flush and the four-state
 simulation pass on its database, and its hand-off views build and pass
 their read-back checks (`make eco-views`). Runs E1 to E4 are the attempts
