@@ -570,10 +570,11 @@ not repaired on the estimates: a trial did so and left -23 ps.
 The changed nets are then routed in one pass of the global and the
 detailed router. The kept clock wires are held FIXED through the detailed
 route, and written back afterwards exactly as they were. The router reads
-a kept wire at the layer's default spacing, so the release's clock nets,
+a kept wire at the layer's default width, and the release's clock nets,
 whose non-default rule doubles the spacing except at the tapers near
-their pins, looked faulty to it, and run E3 routed 26 of them again,
-though their pins had not changed, the clock roots among them. A kept
+their pins, most likely looked faulty to it (its reasons were not traced):
+run E3 routed 26 of them again, though their pins had not changed, the
+clock roots among them. A kept
 clock wire that comes within 0.2 um of a cell that the import or the
 repair added or resized, on M1 to M3, is left free: such a cell can sit
 under it with pins on M2 (SDFHx1's D, SE and SI), and in run E4 a held

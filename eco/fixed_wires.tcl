@@ -3,11 +3,12 @@
 # Holds kept clock wires still through the ECO's detailed route
 # ==============================================================================
 #
-# The detailed router reads a kept wire at the layer's default width and
-# spacing. A clock net of the release has a non-default rule (double
-# spacing) with default-rule tapers at its pins, so the router took the
-# tapers for spacing faults and routed 26 such nets again in run E3, the
-# clock roots among them, and the ring clock's port timing moved. A net
+# The detailed router reads a kept wire at the layer's default width. A
+# clock net of the release has a non-default rule (double spacing) with
+# default-rule tapers at its pins, which most likely looked like spacing
+# faults to the router (its reasons were not traced): it routed 26 such
+# nets again in run E3, the clock roots among them, and the ring clock's
+# port timing moved. A net
 # whose wire is typed FIXED is an obstacle to the router and is not routed
 # again. The rule keeps the layer's default width, so the wire that the
 # router reads is the drawn one.

@@ -27,17 +27,18 @@ Run E4 is the ECO stage with these changes (ECO scripts of commit
   buffers on 6 nets.
 - *Clock wires.* 26 clock nets whose pins had not changed were routed
   again in E3, the clock roots among them (clknet_0_ring_clock and
-  ring_clock too). Their non-default rule doubles the spacing but keeps
-  the default width, except at the tapers near their pins, and the
-  detailed router reads a kept wire at the default rule, so it took the
-  tapers for spacing faults. The route now types every kept clock wire
+  ring_clock too). Their non-default rule doubles the spacing (the width
+  stays the default) everywhere but at the tapers near their pins, and
+  the detailed router reads a kept wire at the default width; most likely
+  it took the tapers for spacing faults (its reasons were not traced in
+  the router). The route now types every kept clock wire
   FIXED, which the router takes as an obstacle, and writes each back
   afterwards exactly as recorded, after checking that its geometry did
   not change (eco/fixed_wires.tcl). On release 1.0's database the round
   trip of all 923 clock wires gives a DEF identical to the release's, and
   ``make eco-fixed-wires-case`` shows the check naming a held wire whose
   point was moved (exit 0 when the one moved wire is named, 1 otherwise;
-  run on this database: ``moved_point: the moved wire was named``).
+  run on release 1.0's database: ``moved_point: the moved wire was named``).
 - *Crossings.* The kept chain ends' data inputs tied low, committed after
   E3 and run here through the whole stage for the first time.
 - *New registers* take the clock net of a peer that clocks no chain's

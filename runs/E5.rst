@@ -11,8 +11,9 @@ M2 SE pin of a new register under it (runs/E4.rst). Run E5 is the ECO
 stage with one change: a kept clock wire that comes within 0.2 um of a
 cell that the import or the repair added or resized, on M1 to M3, is not
 held FIXED and may be routed again (specification, section 11.2). The
-ECO scripts are those of commit 06c81c7; the import, repair and router
-settings are E4's.
+ECO scripts are those of commit 06c81c7 (a later commit changes only a
+comment in eco/fixed_wires.tcl); the import, repair and router settings
+are E4's.
 
 1. Stage
 --------
