@@ -12,7 +12,7 @@ ECO_CONFIG   = signoff/pcie_rx_tile_eco.toml
 ECO_SIGNOFF  = signoff run $(ECO_CONFIG) -j $(JOBS)
 ECO_SOURCES  = rtl model tb tests design.json
 # Name of the ECO run whose figures the generated documents carry
-ECO_RUN     ?= E4
+ECO_RUN     ?= E6
 
 .PHONY: eco-fixed-wires-case eco-tree eco-frozen-tree eco-model-test eco-function eco-frozen-bench eco-frozen-bench-case eco-fourstate \
         eco-signoff eco-views eco-scan-flush eco-clock-report
@@ -65,9 +65,13 @@ eco-frozen-bench-case:
 # The held clock wires' write-back must name a wire whose geometry changed.
 # It reads release 1.0's final database, so CI, which builds no final
 # database, does not run it.
+# The conflict test must leave free a wire that ends on a changed cell.
 eco-fixed-wires-case: $(FLOW_RESULTS)/6_final.odb
 	ECO_FIXED_WIRES_ODB=$(FLOW_RESULTS)/6_final.odb ECO_FIXED_WIRES_TCL=eco/fixed_wires.tcl \
 	  openroad -exit -no_splash tests/cases/eco_fixed_wires/moved_point.tcl 2>&1 | grep -E '^(eco11|moved_point):'; \
+	  exit $${PIPESTATUS[0]}
+	ECO_FIXED_WIRES_ODB=$(FLOW_RESULTS)/6_final.odb ECO_FIXED_WIRES_TCL=eco/fixed_wires.tcl \
+	  openroad -exit -no_splash tests/cases/eco_fixed_wires/over_cell.tcl 2>&1 | grep -E '^(eco11|over_cell):'; \
 	  exit $${PIPESTATUS[0]}
 
 eco-fourstate: eco-tree

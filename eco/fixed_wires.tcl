@@ -16,9 +16,14 @@
 # A new or resized cell can sit under a kept clock wire: SDFHx1's SE, SI
 # and D pins have M2 shapes, and run E4 held clknet_4_7_0_ring_clock over
 # the new register dllp_crc_step[3], whose SE pin it then shorted, which
-# the router, with both sides fixed, did not report. A clock wire that
-# comes within a margin of such a cell on M1 to M3 is therefore left free
-# (eco_wire::over_cells).
+# the router, with both sides fixed, did not report. A clock wire whose
+# drawn shapes come closer to a pin or obstruction of such a cell than the
+# layer's minimum spacing is therefore left free (eco_wire::over_cells).
+# Run E5 left free every clock wire within 0.2 um of such a cell's box on
+# M1 to M3 (48 of 897), the ring clock's first two nets among them, which
+# the router then routed again: the ring clock's arcs in the views moved
+# by 1.0 to 1.5 ps. On E5's placed database the shape test leaves one wire
+# free, clknet_4_7_0_ring_clock over dllp_crc_step[3].
 #
 # eco_fix_wires types the wire of each given net FIXED and records it;
 # eco_restore_wires writes each recorded wire back as it was, after checking
@@ -153,69 +158,145 @@ proc eco_wire::geometry {ops} {
   return $shapes
 }
 
-# Cells as buckets of a 2 um grid, each bucket listing the boxes, grown by
-# the margin, of the cells that reach into it
-proc eco_wire::buckets {insts margin} {
+# The drawn shapes of recorded opcodes, each as {layer x0 y0 x1 y1}: a
+# path's segments at the path's width (its rule's on the rule's layer, or
+# the layer's), extended at each end by half the width or the point's own
+# extension, its vias' boxes and its patches. A via moves the path to the
+# via's other layer.
+proc eco_wire::shapes {ops} {
+  set shapes {}
+  set layer NULL
+  set rule NULL
+  set last {}
+  set count [llength $ops]
+  for {set i 0} {$i < $count} {incr i} {
+    set item [lindex $ops $i]
+    switch -- [lindex $item 0] {
+      path {
+        set layer [lindex $item 1]
+        set rule NULL
+        if {[lindex [lindex $ops [expr {$i + 1}]] 0] eq "rule"} {
+          set rule [lindex [lindex $ops [expr {$i + 1}]] 1]
+        }
+        set last {}
+      }
+      point - point_ext {
+        set x [lindex $item 1]
+        set y [lindex $item 2]
+        set width [$layer getWidth]
+        # A rule opcode carries the rule of the path's own layer
+        if {$rule ne "NULL" && [[$rule getLayer] getName] eq [$layer getName]} {
+          set width [$rule getWidth]
+        }
+        set reach [expr {$width / 2}]
+        if {[llength $item] > 3} {
+          set reach [expr {max($reach, [lindex $item 3])}]
+        }
+        if {[llength $last]} {
+          lassign $last px py preach
+          set grow [expr {max($reach, $preach)}]
+          lappend shapes [list [$layer getName] [expr {min($x, $px) - $grow}] [expr {min($y, $py) - $grow}] \
+                            [expr {max($x, $px) + $grow}] [expr {max($y, $py) + $grow}]]
+        }
+        set last [list $x $y $reach]
+      }
+      via - tech_via {
+        set via [lindex $item 1]
+        lassign $last px py
+        foreach box [$via getBoxes] {
+          lappend shapes [list [[$box getTechLayer] getName] [expr {$px + [$box xMin]}] [expr {$py + [$box yMin]}] \
+                            [expr {$px + [$box xMax]}] [expr {$py + [$box yMax]}]]
+        }
+        if {[[$via getBottomLayer] getName] eq [$layer getName]} {
+          set layer [$via getTopLayer]
+        } else {
+          set layer [$via getBottomLayer]
+        }
+        set last [list $px $py 0]
+      }
+      rect {
+        lassign $item - dx0 dy0 dx1 dy1
+        lassign $last px py
+        lappend shapes [list [$layer getName] [expr {$px + min($dx0, $dx1)}] [expr {$py + min($dy0, $dy1)}] \
+                          [expr {$px + max($dx0, $dx1)}] [expr {$py + max($dy0, $dy1)}]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# The pin and obstruction shapes of cells, each grown by its layer's
+# minimum spacing, as buckets of a 2 um grid keyed by layer and bucket. A
+# wire shape that overlaps one of them shorts the cell or breaks the
+# spacing rule; one that stays out of them does neither.
+proc eco_wire::cell_shapes {insts} {
   set step 2000
   set buckets [dict create]
   foreach inst $insts {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    for {set i [expr {$x0 / $step}]} {$i <= $x1 / $step} {incr i} {
-      for {set j [expr {$y0 / $step}]} {$j <= $y1 / $step} {incr j} {
-        dict lappend buckets "$i,$j" [list $x0 $y0 $x1 $y1]
+    set boxes {}
+    foreach iterm [$inst getITerms] {
+      foreach item [$iterm getGeometries] {
+        lassign $item layer rect
+        lappend boxes [list $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+    # Obstructions are in the master's frame: the cells stand in R0, MX,
+    # MY or R180, which mirror about the cell's own box
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    lassign [$inst getLocation] lx ly
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+      error "fixed_wires: [$inst getName] stands in $orient"
+    }
+    foreach box [$master getObstructions] {
+      set x0 [$box xMin]; set x1 [$box xMax]
+      set y0 [$box yMin]; set y1 [$box yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      lappend boxes [list [$box getTechLayer] [expr {$lx + $x0}] [expr {$ly + $y0}] \
+                       [expr {$lx + $x1}] [expr {$ly + $y1}]]
+    }
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      set space [$layer getSpacing]
+      set name [$layer getName]
+      set grown [list [expr {$x0 - $space}] [expr {$y0 - $space}] [expr {$x1 + $space}] [expr {$y1 + $space}]]
+      lassign $grown x0 y0 x1 y1
+      for {set i [expr {$x0 / $step}]} {$i <= $x1 / $step} {incr i} {
+        for {set j [expr {$y0 / $step}]} {$j <= $y1 / $step} {incr j} {
+          dict lappend buckets "$name,$i,$j" $grown
+        }
       }
     }
   }
   return $buckets
 }
 
-# Whether a wire's paths or vias on M1 to M3 reach into a bucketed box. A
-# path's segment runs between its consecutive points; a via sits at a point.
+# Whether any drawn shape of a wire overlaps a bucketed cell shape on its
+# own layer. Shapes that only touch a grown box stand at the spacing.
 proc eco_wire::over_cells {ops buckets} {
   set step 2000
-  set low 0
-  set last {}
-  foreach item $ops {
-    set kind [lindex $item 0]
-    if {$kind eq "path"} {
-      set low [expr {[[lindex $item 1] getName] in {M1 M2 M3}}]
-      set last {}
-      continue
-    }
-    if {$kind in {via tech_via}} {
-      set low 1
-      continue
-    }
-    if {$kind ni {point point_ext} || !$low} {
-      continue
-    }
-    lassign $item - x y
-    if {![llength $last]} {
-      set last [list $x $y]
-    }
-    lassign $last px py
-    set x0 [expr {min($x, $px)}]
-    set x1 [expr {max($x, $px)}]
-    set y0 [expr {min($y, $py)}]
-    set y1 [expr {max($y, $py)}]
+  foreach shape [eco_wire::shapes $ops] {
+    lassign $shape name x0 y0 x1 y1
     for {set i [expr {$x0 / $step}]} {$i <= $x1 / $step} {incr i} {
       for {set j [expr {$y0 / $step}]} {$j <= $y1 / $step} {incr j} {
-        if {![dict exists $buckets "$i,$j"]} {
+        if {![dict exists $buckets "$name,$i,$j"]} {
           continue
         }
-        foreach box [dict get $buckets "$i,$j"] {
+        foreach box [dict get $buckets "$name,$i,$j"] {
           lassign $box bx0 by0 bx1 by1
-          if {$x1 >= $bx0 && $x0 <= $bx1 && $y1 >= $by0 && $y0 <= $by1} {
+          if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
             return 1
           }
         }
       }
     }
-    set last [list $x $y]
   }
   return 0
 }
@@ -247,12 +328,26 @@ proc eco_fix_wires {nets {buckets {}}} {
   }
   puts "eco11: route wires held FIXED $fixed, not held (over changed cells) [llength $free], not held (junctions) [llength $skipped]"
   foreach name $free {
-    puts "eco11: route wire of $name not held: it passes over a new or resized cell"
+    puts "eco11: route wire of $name not held: it would short or crowd a new or resized cell"
   }
   foreach name $skipped {
     puts "eco11: route wire of $name not held: it has junctions"
   }
   return $fixed
+}
+
+# A held wire that keeps a pin from being reached (DRT-1231) is given back to
+# the router: it is written back with its recorded types, no longer FIXED,
+# and is no longer held.
+proc eco_release_wire {net} {
+  set name [$net getName]
+  if {![info exists eco_wire::recorded($name)]} {
+    return 0
+  }
+  eco_wire::encode $net $eco_wire::recorded($name) ""
+  unset eco_wire::recorded($name)
+  puts "eco11: route held wire of $name given back to the router"
+  return 1
 }
 
 # After the route: every held wire is written back with its recorded types

@@ -344,6 +344,50 @@ def main():
             sys.exit(f"import_logic: input port {bterm.getName()} has loads but no single buffer")
         return net
 
+    # A released net from which a port is reached through pass-through
+    # buffers carries a port's timing: a load added there moves the port's
+    # arcs in the views (run E5: a new buffer on address_byte[3]'s output,
+    # the last register of chain 8, took scan_out[8] 9 ps later at SS). New
+    # loads read such a net's value past its buffers instead, on the
+    # nearest net that reaches no port, which is where the release's own
+    # logic reads it; where there is none, on the net itself.
+    port_bound_memo = {}
+    taps = collections.Counter()
+
+    def buffer_outputs(net):
+        outputs = []
+        for iterm in loads(net):
+            if isinstance(iterm, odb.dbITerm) and PASS_THROUGH.match(iterm.getInst().getMaster().getName()):
+                outputs.extend(i.getNet() for i in iterm.getInst().getITerms()
+                               if i.isOutputSignal() and i.getNet() is not None)
+        return outputs
+
+    def port_bound(net):
+        name = net.getName()
+        if name not in port_bound_memo:
+            port_bound_memo[name] = False
+            port_bound_memo[name] = bool(net.getBTerms()) or any(port_bound(n) for n in buffer_outputs(net))
+        return port_bound_memo[name]
+
+    def functional_tap(net):
+        if not port_bound(net):
+            return net
+        queue = collections.deque(buffer_outputs(net))
+        seen = {net.getName()}
+        while queue:
+            current = queue.popleft()
+            if current.getName() in seen:
+                continue
+            seen.add(current.getName())
+            if not port_bound(current):
+                taps["past"] += 1
+                print(f"eco11: import reads {net.getName()} at {current.getName()}, which reaches no port")
+                return current
+            queue.extend(buffer_outputs(current))
+        taps["port"] += 1
+        print(f"eco11: import reads {net.getName()} on a port's path: no net past its buffers reaches no port")
+        return net
+
     def resolve(net):
         nonlocal reused
         pending = [net]
@@ -358,6 +402,8 @@ def main():
                 if inst is None:
                     sys.exit(f"import_logic: register {item['register']} is not in the database")
                 net_of[current] = pin_net(inst, item["pin"])
+                if inst.findITerm(item["pin"]).isOutputSignal():
+                    net_of[current] = functional_tap(net_of[current])
                 pending.pop()
                 continue
             if "port" in item:
@@ -369,7 +415,7 @@ def main():
                 continue
             if "const" in item:
                 master = db.findMaster("TIEHIx1_ASAP7_75t_R" if item["const"] == "1" else "TIELOx1_ASAP7_75t_R")
-                tie = odb.dbInst_create(block, master, unique(f"tie_{current}", "inst"))
+                tie = odb.dbInst_create(block, master, unique(f"{current}_tie", "inst"))
                 added.append(tie)
                 output = "H" if item["const"] == "1" else "L"
                 net_of[current] = create_net(current)
@@ -383,7 +429,7 @@ def main():
                     found = inst.findITerm(pin).getNet()
                     break
             if found is not None:
-                net_of[current] = found
+                net_of[current] = functional_tap(found)
                 reused += 1
                 pending.pop()
                 continue
@@ -457,9 +503,9 @@ def main():
         data = inst.findITerm("D").getNet()
         inst.findITerm("D").disconnect()
         tie = odb.dbInst_create(block, db.findMaster("TIELOx1_ASAP7_75t_R"),
-                                unique(f"tie_{plain_name(name).split('$_')[0]}", "inst"))
+                                unique(f"{plain_name(name).split('$_')[0]}_tie", "inst"))
         added.append(tie)
-        tie_net = create_net(f"{plain_name(name).split('$_')[0]}_tie")
+        tie_net = create_net(f"{plain_name(name).split('$_')[0]}_low")
         tie.findITerm("L").connect(tie_net)
         inst.findITerm("D").connect(tie_net)
         if data is not None:
@@ -618,6 +664,8 @@ def main():
 
     print(f"eco11: registers removed {len(patch['removed_registers']) - len(kept_ends)}, kept as chain ends {len(kept_ends)}, added {len(patch['new_registers'])}, "
           f"next state changed {len(patch['targets']) - len(patch['new_registers'])}")
+    print(f"eco11: import reads of port nets past their buffers {taps['past']}, "
+          f"on a port's path {taps['port']}")
     print(f"eco11: cells added {len(added)}, removed {len(removed)}, nets reused at the cone boundary {reused}, "
           f"nets destroyed {destroyed_nets}")
     touched = sorted(net.getName() for net in block.getNets()

@@ -248,7 +248,7 @@ repair_design -slew_margin $buffer_margin -cap_margin $buffer_margin
 # ------------------------------------------------------------------------------
 # Cells that repair neither added nor resized are locked, so only those move
 # The cells that repair added or resized are listed for the route, which
-# leaves the clock wires over them free (fixed_wires.tcl)
+# leaves free the clock wires that would short them (fixed_wires.tcl)
 set locked {}
 set added 0
 set resized 0

@@ -7,6 +7,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_repaired.odb eco.sdc
 set block [ord::get_db_block]
 set start [clock seconds]
+source $::env(TILE_ECO_DIR)/fixed_wires.tcl
 
 proc eco_step {name} {
   puts [format "eco11: route %-22s %6d s" $name [expr {[clock seconds] - $::start}]]
@@ -38,9 +39,10 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # The router can stop with DRT-1231 (a pin without an access point) where
 # the kept wires of neighbouring cells cover a pin. The nets of the cells
 # within a micron of that pin's cell whose wires come within half a micron
-# of the pin then lose their wires, clock nets aside, and the route starts
-# again, at most twice. Run E2 cleared every net of those cells (74), of
-# which 38 have wires within half a micron of the pin.
+# of the pin then lose their wires, and the route starts again, at most
+# twice. Clock wires stay, except a held one, which is given back to the
+# router. Run E2 cleared every net of those cells (74), of which 38 have
+# wires within half a micron of the pin.
 proc wire_near {wire x0 y0 x1 y1} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -93,10 +95,18 @@ proc clear_around {iterm} {
     }
     foreach pin [$inst getITerms] {
       set net [$pin getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      if {$net eq "NULL" || [$net isSpecial]} {
         continue
       }
       set wire [$net getWire]
+      # A held clock wire near the pin is given back to the router; other
+      # clock wires stay
+      if {[$net getSigType] eq "CLOCK"} {
+        if {$wire ne "NULL" && [wire_near $wire $px0 $py0 $px1 $py1]} {
+          incr cleared [eco_release_wire $net]
+        }
+        continue
+      }
       if {$wire ne "NULL" && [wire_near $wire $px0 $py0 $px1 $py1]} {
         odb::dbWire_destroy $wire
         incr cleared
@@ -138,7 +148,6 @@ puts "eco11: route nets without wires [llength $::open_nets]"
 # Kept clock wires are held FIXED through the route (fixed_wires.tcl): run
 # E3's router routed 26 clock nets again, the clock roots among them, whose
 # pins had not changed
-source $::env(TILE_ECO_DIR)/fixed_wires.tcl
 set held {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
@@ -161,7 +170,7 @@ foreach file {5_4_eco_changes.txt 5_4_eco_repair_cells.txt} {
   close $stream
 }
 puts "eco11: route cells added or resized [llength $changed_cells]"
-eco_fix_wires $held [eco_wire::buckets $changed_cells [$block micronsToDbu 0.2]]
+eco_fix_wires $held [eco_wire::cell_shapes $changed_cells]
 
 set_thread_count $::env(NUM_CORES)
 for {set attempt 1} {1} {incr attempt} {
