@@ -503,7 +503,8 @@ removes or gives a new next state are listed below.
 ===========================================  =======  ===========================
 Registers                                    Count    Change
 ===========================================  =======  ===========================
-u_record_builder/u_*_count/backlog           54       removed
+u_record_builder/u_*_count/backlog           30       removed
+u_record_builder/u_*_count/backlog           24       kept as clock loads
 u_record_builder/u_{ecrc,lcrc}_count/backlog  2        kept as scan chain ends
 u_register_ring/*_step bits 5:2              28       added
 u_register_ring/*_step bits 1:0              14       next state from the window
@@ -519,7 +520,12 @@ cones of the changed registers are compared between the two netlists, and
 only the cones that differ are removed from the database and copied in
 from the new netlist, joined at their boundary to the database's nets of
 the same registers and ports. A buffered input port is joined behind the
-release's port buffer, so that the port's load stays. New registers become
+release's port buffer, so that the port's load stays. Likewise a released
+net from which an output port is reached through buffers is read past
+those buffers, on the nearest net that reaches no port, where the
+release's own logic reads it: a load added on the port's way moves the
+port's arcs (run E5 read address_byte[3], the last register of chain 8, at
+its output, and scan_out[8] came 9 ps later at SS). New registers become
 scan registers. The scan chains change as follows (section 10):
 
 - A removed scan register is bypassed: its predecessor drives the first
@@ -532,6 +538,13 @@ scan registers. The scan chains change as follows (section 10):
   whose clock net clocks no chain's first or last register: a load added
   to such a net moves that register's clock and with it a scan port's
   timing in the views.
+- A removed register whose clock net also clocks a chain's first or last
+  register stays in its place as a load of that net, out of its chain,
+  its data and scan inputs tied low and its output open. Run E5 removed 11
+  registers from each of two such nets; their chain ends' clock then came
+  3 to 4 ps early and 5 ps sharper, which moved scan_in[11] and [13]'s
+  arcs. On release 1.0's database 24 of the 54 removed backlog registers
+  stay so.
 - No chain's first or last register changes, so the scan ports' timing
   stays the release's. Two removed backlog registers end chains; they stay
   as scan registers without a function, their data input tied low, and
@@ -574,11 +587,18 @@ a kept wire at the layer's default width, and the release's clock nets,
 whose non-default rule doubles the spacing except at the tapers near
 their pins, most likely looked faulty to it (its reasons were not traced):
 run E3 routed 26 of them again, though their pins had not changed, the
-clock roots among them. A kept
-clock wire that comes within 0.2 um of a cell that the import or the
-repair added or resized, on M1 to M3, is left free: such a cell can sit
-under it with pins on M2 (SDFHx1's D, SE and SI), and in run E4 a held
-wire shorted a new register's SE pin without the router reporting it. The detailed
+clock roots among them. A cell that the import or the repair added or
+resized can sit under a kept clock wire with pins on M2 (SDFHx1's D, SE
+and SI), and in run E4 a held wire shorted a new register's SE pin
+without the router reporting it. A kept clock wire whose drawn shapes
+(its segments at their width, its vias and patches) come closer to a pin
+or obstruction of such a cell than the layer's minimum spacing is
+therefore left free. Run E5 left free every kept clock wire within
+0.2 um of such a cell's box on M1 to M3, 48 of 897, among them the ring
+clock's first two nets, which the router routed again; the shape test
+leaves one free on E5's placed database. A held wire near a pin that the
+router cannot reach (DRT-1231) is given back to the router before the
+route starts again. The detailed
 router's first pass visits the whole die however few nets are open, so the
 route takes about half an hour and 40 GB at eight threads. Routing in a
 window with the other wires held as fixed shapes would have scaled with the

@@ -474,6 +474,7 @@ def main():
     # Removed registers leave their chains
     # --------------------------------------------------------------------------
     kept_ends = []
+    kept_loads = []
     for register in patch["removed_registers"]:
         inst = registers.get(register.split("$_")[0])
         if inst is None:
@@ -493,21 +494,38 @@ def main():
             seeds.append(data)
         if output is not None:
             seeds.append(output)
+        # A removed register on the clock net of a chain's first or last
+        # register stays in its place as that net's load, out of its chain
+        # and without a function: run E5 removed 11 registers from each of
+        # two such nets, whose chain ends' clock then came 3 to 4 ps early
+        # and moved scan_in[11] and [13]'s arcs in the views.
+        if inst.findITerm("CLK").getNet().getName() in end_clocks:
+            for pin in ("D", "SI", "QN"):
+                if inst.findITerm(pin).getNet() is not None:
+                    inst.findITerm(pin).disconnect()
+            kept_loads.append(inst.getName())
+            print(f"eco11: scan register {plain_name(inst.getName())} kept as a clock load without a function")
+            continue
         removed.append(inst.getName())
         odb.dbInst_destroy(inst)
     # A kept chain end's data input is tied low. On its scan input it would
     # read scan_in[12] in functional mode at the head of chain 12, an
     # asynchronous input that no crossing lists (run E3's crossings check).
-    for name in kept_ends:
+    # A register kept as a clock load has its data and scan inputs tied low
+    # in the same way; its output is left open.
+    for name in kept_ends + kept_loads:
         inst = block.findInst(name)
         data = inst.findITerm("D").getNet()
-        inst.findITerm("D").disconnect()
+        if data is not None:
+            inst.findITerm("D").disconnect()
         tie = odb.dbInst_create(block, db.findMaster("TIELOx1_ASAP7_75t_R"),
                                 unique(f"{plain_name(name).split('$_')[0]}_tie", "inst"))
         added.append(tie)
         tie_net = create_net(f"{plain_name(name).split('$_')[0]}_low")
         tie.findITerm("L").connect(tie_net)
         inst.findITerm("D").connect(tie_net)
+        if name in kept_loads:
+            inst.findITerm("SI").connect(tie_net)
         if data is not None:
             seeds.append(data)
 
@@ -662,7 +680,8 @@ def main():
     if broken:
         sys.exit(f"import_logic: {len(broken)} chains broken after the patch")
 
-    print(f"eco11: registers removed {len(patch['removed_registers']) - len(kept_ends)}, kept as chain ends {len(kept_ends)}, added {len(patch['new_registers'])}, "
+    print(f"eco11: registers removed {len(patch['removed_registers']) - len(kept_ends) - len(kept_loads)}, "
+          f"kept as chain ends {len(kept_ends)}, kept as clock loads {len(kept_loads)}, added {len(patch['new_registers'])}, "
           f"next state changed {len(patch['targets']) - len(patch['new_registers'])}")
     print(f"eco11: import reads of port nets past their buffers {taps['past']}, "
           f"on a port's path {taps['port']}")
