@@ -81,8 +81,18 @@ eco-fourstate: eco-tree
 # ------------------------------------------------------------------------------
 # Own checks of the ECO's database
 # ------------------------------------------------------------------------------
+# The removed registers that the import keeps as clock loads are out of every
+# chain; the import names each, and the flush accepts them only with their
+# data and scan inputs tied low and their outputs open.
+ECO_OFF_CHAIN = build/eco/scan_flush/off_chain.txt
+
 eco-scan-flush:
-	$(MAKE) --no-print-directory scan-flush SCAN_FLUSH_DIR=build/eco/scan_flush FLOW_RESULTS=$(ECO_RESULTS)
+	@mkdir -p $(dir $(ECO_OFF_CHAIN))
+	@test -f $(ECO_BUILD)/eco11_chains.log || { echo "eco-scan-flush: $(ECO_BUILD)/eco11_chains.log is missing"; exit 1; }
+	@sed -n 's/^eco11: scan register \(.*\) kept as a clock load without a function$$/\1  kept as a clock load of a chain end'"'"'s clock net (specification, section 11.2)/p' \
+	   $(ECO_BUILD)/eco11_chains.log > $(ECO_OFF_CHAIN)
+	$(MAKE) --no-print-directory scan-flush SCAN_FLUSH_DIR=build/eco/scan_flush FLOW_RESULTS=$(ECO_RESULTS) \
+	  OFF_CHAIN=$(ECO_OFF_CHAIN)
 
 eco-clock-report:
 	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_RUN=$(ECO_RUN) \

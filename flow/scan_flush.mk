@@ -6,6 +6,7 @@
 SCAN_FLUSH_DIR   ?= build/scan_flush
 SCAN_FLUSH_CASES  = tests/cases/scan_flush
 NETLIST          ?= $(SCAN_FLUSH_DIR)/6_final.v
+OFF_CHAIN        ?=
 SCAN_FLUSH        = FLOW_HOME=$(FLOW_HOME) bash scripts/scan_flush.sh
 
 .PHONY: scan-flush scan-flush-case
@@ -16,7 +17,7 @@ $(SCAN_FLUSH_DIR)/6_final.v: $(FLOW_RESULTS)/6_final.odb
 	  || { cat $(SCAN_FLUSH_DIR)/write_verilog.log; rm -f $@; exit 1; }
 
 scan-flush: $(NETLIST)
-	BUILD_DIR=$(abspath $(SCAN_FLUSH_DIR))/final $(SCAN_FLUSH) $(NETLIST)
+	BUILD_DIR=$(abspath $(SCAN_FLUSH_DIR))/final OFF_CHAIN=$(OFF_CHAIN) $(SCAN_FLUSH) $(NETLIST)
 
 # ------------------------------------------------------------------------------
 # Cases
@@ -26,7 +27,12 @@ scan-flush: $(NETLIST)
 SCAN_FLUSH_FAILURES = broken_si:'chain 1 is broken after' \
                       unbalanced:'chain lengths 3 to 6 differ' \
                       gated_clock:'2 of 3 chains' \
-                      enable_inverted:'SE of .*u_lane/q_reg.0.* is not driven from scan_en'
+                      enable_inverted:'SE of .*u_lane/q_reg.0.* is not driven from scan_en' \
+                      off_chain:'1 scan flops are on no chain'
+# With the list of flops allowed off chain, the tied-off spare flop passes and
+# one whose output drives a buffer fails.
+SCAN_FLUSH_OFF_CHAIN = $(SCAN_FLUSH_CASES)/off_chain.txt
+SCAN_FLUSH_LISTED    = off_chain_driving:'spare_reg.* is listed off chain but its QN drives'
 
 scan-flush-case:
 	@mkdir -p $(SCAN_FLUSH_DIR)
@@ -39,6 +45,25 @@ scan-flush-case:
 	   patch --quiet --output=- $(SCAN_FLUSH_CASES)/stitched.v $(SCAN_FLUSH_CASES)/$$name.patch \
 	     > $(SCAN_FLUSH_DIR)/$$name.v || exit 1; \
 	   if BUILD_DIR=$(abspath $(SCAN_FLUSH_DIR))/$$name $(SCAN_FLUSH) \
+	        $(SCAN_FLUSH_DIR)/$$name.v 3 > $$log 2>&1; then \
+	     echo "scan-flush-case: $$name.v passed"; exit 1; fi; \
+	   grep -q "^scan_flush: FAIL .*$$reason" $$log \
+	     || { cat $$log; echo "scan-flush-case: $$name.v failed without '$$reason'"; exit 1; }; \
+	   echo "scan-flush-case: $$name.v rejected as expected"; \
+	 done
+	@patch --quiet --output=- $(SCAN_FLUSH_CASES)/stitched.v $(SCAN_FLUSH_CASES)/off_chain.patch \
+	   > $(SCAN_FLUSH_DIR)/off_chain_listed.v
+	@OFF_CHAIN=$(SCAN_FLUSH_OFF_CHAIN) BUILD_DIR=$(abspath $(SCAN_FLUSH_DIR))/off_chain_listed $(SCAN_FLUSH) \
+	   $(SCAN_FLUSH_DIR)/off_chain_listed.v 3 > $(SCAN_FLUSH_DIR)/off_chain_listed.log 2>&1 \
+	   || { cat $(SCAN_FLUSH_DIR)/off_chain_listed.log; echo "scan-flush-case: off_chain.v with its list failed"; exit 1; }
+	@grep -q '^off chain: 1 listed scan flops' $(SCAN_FLUSH_DIR)/off_chain_listed.log \
+	   || { cat $(SCAN_FLUSH_DIR)/off_chain_listed.log; echo "scan-flush-case: off_chain.v passed without its list read"; exit 1; }
+	@echo "scan-flush-case: off_chain.v with its list passed"
+	@for item in $(SCAN_FLUSH_LISTED); do \
+	   name=$${item%%:*}; reason=$${item#*:}; log=$(SCAN_FLUSH_DIR)/$$name.log; \
+	   patch --quiet --output=- $(SCAN_FLUSH_CASES)/stitched.v $(SCAN_FLUSH_CASES)/$$name.patch \
+	     > $(SCAN_FLUSH_DIR)/$$name.v || exit 1; \
+	   if OFF_CHAIN=$(SCAN_FLUSH_OFF_CHAIN) BUILD_DIR=$(abspath $(SCAN_FLUSH_DIR))/$$name $(SCAN_FLUSH) \
 	        $(SCAN_FLUSH_DIR)/$$name.v 3 > $$log 2>&1; then \
 	     echo "scan-flush-case: $$name.v passed"; exit 1; fi; \
 	   grep -q "^scan_flush: FAIL .*$$reason" $$log \

@@ -16,6 +16,7 @@ INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
 SEQUENTIAL = re.compile(r"^(DFF|DH|DL|SDF)\w*_ASAP7_75t_(R|L|SL)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$")
 KIT_CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
+TIE_LOW = re.compile(r"^TIELOx\d+_ASAP7_75t_(R|L|SL)$")
 
 
 class NetlistError(Exception):
@@ -417,6 +418,52 @@ class Kit:
         return "\n".join(text), missing
 
 
+# A scan flop may stay out of every chain only if it is listed with its
+# reason and has no function: its D and SI pins are each driven by a tie-low
+# cell alone, and none of its outputs reaches a pin or a port. The ECO keeps
+# such registers as loads of a clock net (specification, section 11.2).
+def read_off_chain(path):
+    listed = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split(None, 1)
+            if len(fields) < 2:
+                raise NetlistError(f"{path}:{number}: {fields[0]} is listed without a reason")
+            listed[fields[0]] = fields[1].strip()
+    return listed
+
+
+def check_off_chain(netlist, kit, listed, unstitched):
+    if not listed:
+        return
+    sinks, drivers = connections(netlist, kit)
+    off = set(unstitched)
+    for name in listed:
+        if name not in netlist.instances:
+            raise NetlistError(f"{name} is listed off chain but is not in the netlist")
+        master, pins = netlist.instances[name]
+        if not SCAN_FLOP.match(master):
+            raise NetlistError(f"{name} is listed off chain but is a {master}, not a scan flop")
+        if name not in off:
+            raise NetlistError(f"{name} is listed off chain but is on a chain")
+        for pin in ("D", "SI"):
+            net = pins.get(pin)
+            sources = drivers.get(netlist.find(net), []) if net is not None else []
+            if len(sources) != 1 or sources[0] not in netlist.instances \
+                    or not TIE_LOW.match(netlist.instances[sources[0]][0]):
+                raise NetlistError(f"{name} is listed off chain but its {pin} is not tied low "
+                                   f"(driven by {', '.join(sources[:4]) or 'nothing'})")
+        for pin in kit.output_pins(master):
+            net = pins.get(pin)
+            if net is None:
+                continue
+            net = netlist.find(net)
+            if sinks.get(net) or netlist.ports.get(net) == "output":
+                raise NetlistError(f"{name} is listed off chain but its {pin} drives {net}")
+
+
 # ------------------------------------------------------------------------------
 # Commands
 # ------------------------------------------------------------------------------
@@ -430,6 +477,7 @@ def main():
     parser.add_argument("--delay", default="0.02")
     parser.add_argument("--models-out", required=True)
     parser.add_argument("--chains-out", required=True)
+    parser.add_argument("--off-chain", help="scan flops left out of the chains, one per line with its reason")
     args = parser.parse_args()
 
     try:
@@ -446,6 +494,9 @@ def main():
             masters[master] += 1
         scan_flops = [name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)]
         unstitched = [name for name in scan_flops if name not in on_chain]
+        listed = read_off_chain(args.off_chain) if args.off_chain else {}
+        check_off_chain(netlist, kit, listed, unstitched)
+        unstitched = [name for name in unstitched if name not in listed]
         if unstitched:
             raise NetlistError(f"{len(unstitched)} scan flops are on no chain, "
                                f"for example {unstitched[0]}")
@@ -467,6 +518,8 @@ def main():
         return 1
 
     print(f"netlist: {sum(masters.values())} instances, {len(scan_flops)} scan flops")
+    if listed:
+        print(f"off chain: {len(listed)} listed scan flops, each with D and SI tied low and its outputs open")
     for label, count in sorted(others.items()):
         print(f"not scanned: {count:6d}  {label}")
     print("chain  flops  latches  inverters  output")

@@ -44,7 +44,12 @@ done
 # Chains and cell models
 # ----------------------------------------------------------------------------
 start=$(date +%s)
-python3 scripts/scan_flush.py --netlist "$netlist" --chains "$chains" \
+off_chain=()
+if [ -n "${OFF_CHAIN:-}" ]; then
+  [ -f "$OFF_CHAIN" ] || fail "off-chain list $OFF_CHAIN not found"
+  off_chain=(--off-chain "$OFF_CHAIN")
+fi
+python3 scripts/scan_flush.py --netlist "$netlist" --chains "$chains" "${off_chain[@]}" \
   --kit-models "${kit_models[@]}" --macros "${macros[@]}" \
   --models-out "$build/cells.v" --chains-out "$build/chains.txt" | tee "$build/chains.log" \
   || fail "$(grep -E '^trace: ' "$build/chains.log" | tail -1 | sed 's/^trace: //' || echo "chain trace stopped")"
