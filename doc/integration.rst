@@ -394,37 +394,45 @@ abstract's pins and obstructions and the top's floorplan stand. The
 timing models do change. ``make views-compare`` compares every
 pin, arc and capacitance of the two releases' abstracts and models at both
 corners, with a tolerance of 1 ps or 1% on arcs and 0.01 fF or 1% on
-capacitances, and it finds 67 differences (run E5, runs/E5.rst; run E3
-gave 77):
+capacitances, and it finds 59 differences (run E6, runs/E6.rst; run E5
+gave 67, run E3 77). Causes marked as traced were followed from the two
+databases' wires and extraction in run E5; the ECO of run E6 removed the
+causes of the differences at scan_in[11] and [12], scan_out[8] and
+ring_out_valid, and those pins no longer differ.
 
 ==========================  =======================  ===================================
-Pins                        Change                   Cause
+Pins                        Change (run E6)          Cause
 ==========================  =======================  ===================================
-scan_out[11]                capacitance 9.7 to       the port's net also fed release
-                            0.47 fF (SS)             1.0's backlog logic, which the ECO
+scan_out[11]                capacitance 9.66 to      traced: the port's buffer also fed
+                            0.47 fF (SS)             six cells of release 1.0's ECRC
+                                                     backlog logic, which the ECO
                                                      removes; the chain's last register
                                                      stays without a function
-ring_clk, ring_in_*,        1.0 to 1.5 ps            the ring clock's roots
-ring_rst_n                                           (ring_clock, clknet_0_ring_clock)
-                                                     pass over changed cells, so the
-                                                     route was free to rewire them,
-                                                     and did: 4 clock nets with
-                                                     unchanged pins were routed again
-                                                     (run E3: 30)
-scan_in[11] to [13]         setup arcs -2.9 to       the chains' first registers are
-                            +4.1 ps (SS)             kept, and their data and scan nets
-                                                     are unchanged; their clock nets
-                                                     also clock removed backlog
-                                                     registers (not traced further)
-scan_out[4], [7], [8]       clock-to-output +2.8 to  not traced; the chains' last
-                            +9.1 ps                  registers are kept, and are clocked
-                                                     by the ring clock (see above)
-ring_out_data[0], [5],      capacitance +0.01 to     not traced; their own wires are
-ring_out_valid              +0.03 fF                 unchanged
+ring_clk, ring_in_*,        tree path +1.05 to       not traced in run E6. In run E5
+ring_rst_n                  +1.51 ps, input arcs     the router rerouted the ring
+                            1.28 to 1.35 ps          clock's root net (4.44 to 5.50 fF);
+                                                     run E6 held it, and left one ring
+                                                     clock net (clknet_4_7_0_ring_clock)
+                                                     free over a changed cell
+scan_in[13]                 setup arcs -1.4 to       traced in run E5: coupling, a
+                            -2.9 ps                  neighbour net of the port's net
+                                                     rerouted away (6.91 to 6.21 fF)
+scan_out[4], [7]            clock-to-output +2.5 to  traced in run E5 for scan_out[4]:
+                            +6.5 ps                  coupling with new counter increment
+                                                     nets that run beside the port's
+                                                     nets; the chains' last registers
+                                                     are on the ring clock (above)
+ring_out_data[0], [5], [6]  capacitance +0.01 to     not traced in run E6; in run E5 a
+                            +0.02 fF                 changed register ring net
+                                                     (ecrc_step[0]) ran beside
+                                                     ring_out_valid
 ==========================  =======================  ===================================
 
 The comparison therefore fails: the boundary is not unchanged, as release
-1.1 should leave it. The scan ports carry data only in shift mode at
+1.1 should leave it, and after three attempts (runs E4 to E6) the miss is
+open in signoff/pending. The remaining differences come from the wires
+that the change must add, move or remove beside the port nets, and from
+the loads it removes. The scan ports carry data only in shift mode at
 100 MHz, which the models leave out (section 8.2). The ring ports'
-changes are under 1.5 ps. No other port changed. A top that was timed with
-release 1.0's models has to be timed again with release 1.1's.
+changes are under 1.6 ps. No other port changed. A top that was timed
+with release 1.0's models has to be timed again with release 1.1's.

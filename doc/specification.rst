@@ -544,7 +544,9 @@ scan registers. The scan chains change as follows (section 10):
   registers from each of two such nets; their chain ends' clock then came
   3 to 4 ps early and 5 ps sharper, which moved scan_in[11] and [13]'s
   arcs. On release 1.0's database 24 of the 54 removed backlog registers
-  stay so.
+  stay so. The import names each, and the scan flush of the ECO's netlist
+  accepts these registers off chain only with their data and scan inputs
+  driven by a tie-low cell and their outputs open.
 - No chain's first or last register changes, so the scan ports' timing
   stays the release's. Two removed backlog registers end chains; they stay
   as scan registers without a function, their data input tied low, and
@@ -646,5 +648,6 @@ nets with new wires made 3,294 (runs/E1.rst). The bound stays as derived.
 Run E2 cut the nets that the scan balance reconnects (section 11.2) and
 reached 2,804; run E3 cleared only the nets near the pin that stops the
 detailed router (section 11.2) and reached 2,776; run E5 held the kept
-clock wires through the route and reached 2,749 (runs/E2.rst,
-runs/E3.rst, runs/E5.rst).
+clock wires through the route and reached 2,749; run E6, with fewer
+clock wires left free and the clock loads kept, reached 2,770
+(runs/E2.rst, runs/E3.rst, runs/E5.rst, runs/E6.rst).

@@ -179,3 +179,12 @@ overflow and DRC are not measured before the clock tree and routing.
      - no router violation
      - 888 cells added, 1,176 removed, 2,749 nets routed again
      - E5.rst
+   * - E6
+     - release 1.1 ECO with the shape test for held clock wires, port reads past buffers and clock loads kept, in a clean-checkout ``make signoff`` (4 h 15 min); whole ECO sign-off PASS with --release (29 checks), clock report and four-state PASS, scan flush PASS once it took the listed off-chain flops; views differ at 59 points
+     - func +8.5 (SS)
+     - 0
+     - func +5.0 (FF)
+     - 0
+     - no router violation
+     - 914 cells added, 1,152 removed, 2,770 nets routed again
+     - E6.rst

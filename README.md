@@ -29,7 +29,7 @@ signoff` ended with SIGNOFF PASS (29 checks passed; frozen, antenna, rebuilt,
 levels and faults not applicable), and `signoff run --release` (the release
 bars) ended with SIGNOFF PASS as well. The clock report at both corners, the scan
 flush and the four-state simulation pass, and every hand-off view builds
-and passes its read-back check. `signoff/pending` is empty. The runs are
+and passes its read-back check. `signoff/pending` holds no row of release 1.0 (its one row is release 1.1's boundary comparison, below). The runs are
 recorded in runs/C7.rst. The RTL is frozen (section below). The whole
 sign-off run was repeated on the same database during run E4, and ended
 with SIGNOFF PASS and 29 checks again (runs/E4.rst).
@@ -44,37 +44,41 @@ changed, and writes the GDS (specification, section 11). Its bench fails
 on release 1.0's RTL as intended and passes on the patched RTL
 (runs/F3.rst).
 
-Release 1.1 is declared with the figures of run E5, from the ECO
-scripts of commit 06c81c7 on release 1.0's final database (run C7). Its
-own whole sign-off run (signoff/pcie_rx_tile_eco.toml) ended with SIGNOFF
-PASS: 29 checks passed, its [frozen] table among them, every goal met, and
-antenna, rebuilt, levels, faults and record not applicable, and
-`signoff run --release` (the release bars) ended with SIGNOFF PASS and 30
-checks, the recorded figures compared among them (runs/E5.rst).
-The clock report at both corners, the scan flush and the four-state
-simulation pass on its database, and its hand-off views build and pass
-their read-back checks (`make eco-views`). Runs E1 to E4 are the attempts
-before it (runs/E1.rst to runs/E4.rst). The boundary is not unchanged:
-`make views-compare` finds 67 differences between the two releases'
-models (ring clock paths of 1.0 to 1.5 ps, scan port arcs of up to 9.1 ps,
-scan_out[11]'s capacitance, three ring outputs' capacitance by 0.01 to
-0.03 fF; integration notes, section 10), so that own check fails and
-`make signoff` fails with it. A top timed with release 1.0's models has to
-be timed again with release 1.1's.
+Release 1.1 is declared with the figures of run E6, from the ECO
+scripts of commit af034f1 on release 1.0's final database (run C7), made
+in a clean-checkout `make signoff` of that commit. Its own whole sign-off
+run (signoff/pcie_rx_tile_eco.toml, with `--release`) ended with SIGNOFF
+PASS: 29 checks passed, its [frozen] table among them, every goal met and
+the recorded figures compared (runs/E6.rst). The clock report at both
+corners, the scan flush (with the 24 registers that the ECO keeps as clock
+loads listed off chain) and the four-state simulation pass on its
+database, and its hand-off views build and pass their read-back checks
+(`make eco-views`). Runs E1 to E5 are the attempts before it
+(runs/E1.rst to runs/E5.rst).
 
-| Release 1.1 target (specification, section 11.3) | Goal | Run E5 |
+**Release 1.1 is not signed off.** Its boundary is not unchanged, as the
+change should leave it: `make views-compare` finds 59 differences between
+the two releases' models (E5: 67, E3: 77) after three attempts to remove
+them (runs E4 to E6): scan_out[11]'s capacitance, whose removed loads go
+with the change, scan and ring port arcs of 1.0 to 6.5 ps, and three ring
+outputs' capacitance by 0.01 to 0.02 fF (integration notes, section 10).
+The miss stays open in signoff/pending, and `make signoff` fails on it.
+Release 1.0 stands. A top timed with release 1.0's models has to be timed
+again with release 1.1's.
+
+| Release 1.1 target (specification, section 11.3) | Goal | Run E6 |
 |---|---|---|
-| Cells added | at most 1,700 | 888 |
-| Cells removed | at most 1,800 | 1,176 |
+| Cells added | at most 1,700 | 914 |
+| Cells removed | at most 1,800 | 1,152 |
 | Cells resized | at most 100 | 1 |
-| Nets routed again | at most 2,800 | 2,749 (E1: 3,294; E2: 2,804; E3: 2,776; E4: 2,745) |
+| Nets routed again | at most 2,800 | 2,770 (E1: 3,294; E2: 2,804; E3: 2,776; E4: 2,745; E5: 2,749) |
 | Func setup at SS | at least +3.5 ps | +8.48 ps |
 | Func hold at FF | at least +3.0 ps | +5.05 ps |
-| Ports, pins, pin order, outline, clock tree, placement of released cells ([frozen]) | kept, except the changed logic | frozen passes, 82 clock-tree and 1,176 placement changes in the except list |
+| Ports, pins, pin order, outline, clock tree, placement of released cells ([frozen]) | kept, except the changed logic | frozen passes, 58 clock-tree and 1,152 placement changes in the except list |
 | Equivalence with the patched netlist | every register | equiv passes (6 of 6 items) |
 | Clock report, scan flush, four-state simulation | pass | all three pass |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
-| Boundary unchanged (`make views-compare`) | no difference | 67 differences: FAIL (integration notes, section 10) |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks |
+| Boundary unchanged (`make views-compare`) | no difference | 59 differences: FAIL, open in signoff/pending (integration notes, section 10) |
 
 The flow runs from the committed files through scan stitching, the clock
 tree, global routing, detailed routing, an ECO stage, the final report and
@@ -184,25 +188,27 @@ The following weaknesses are known and open.
   varies by about a factor of two between sessions. The detailed routes
   of both ECO stages pass over the whole die and peak near the machine's
   47 GB (runs C7 and E1).
-- Release 1.1's two tie nets, which hold the kept chain ends' data inputs
-  low, are named with a slash at the top level
-  (tie_u_record_builder/u_lcrc_count/eco11_backlog[2] and its ECRC twin).
-  The views' SPEF reader takes the slash for a hierarchy and warns 16
-  times (STA-1650), so release 1.1's models time those two nets without
-  their wire (runs/E5.rst).
-- Run time with release 1.1. A clean `make signoff` with the ECO has not
-  been timed. Release 1.1's ECO stage took 3,251 s in run E5 (3,607 s in
-  E4, 3,176 s in E3; synthesis 265 s before it in run E1), and its whole
-  sign-off run 27 min 18 s at 8 jobs in run E5, with at most 30.7 GB of
-  the machine's memory in use, its views being built beside it. Added to
-  this machine's rebuild of release 1.0 (2 h 27 min) and the review's
-  release sign-off (2,783 s), with about ten minutes each for the two
-  releases' views and own checks, the total is about 5 h; on the
-  review's slower day (7 h 35 min for release 1.0 alone) it would be about
-  9 h 20 min, over the eight hours asked. The two sign-off runs can go
-  side by side (`make signoff SIDE_BY_SIDE=1`), which would save about
-  25 min, but run E4's pair peaked at 46.1 GB of the machine's 47, so
-  `make signoff` runs them one after the other by default (runs/E4.rst).
+- Run time with release 1.1. A clean-checkout `make signoff` of commit
+  af034f1, with an empty build folder, took 4 h 15 min 8 s at 8 jobs
+  (run E6): release 1.0's flow 2 h 1 min, its views 10 min, the release
+  1.1 ECO stage 3,004 s, its views 8 min, release 1.0's sign-off run
+  23 min and release 1.1's 22 min one after the other, and both releases'
+  own checks 13.5 min (runs/E6.rst, section 5). It ended with exit 2, on
+  the views comparison (open, status above) and on the ECO's scan flush,
+  which then required every scan flop on a chain and has taken the listed
+  off-chain flops since; that flush passes when run alone on the same
+  database, but the whole `make signoff` has not been run again since. On
+  the review's slower day (7 h 35 min for release 1.0 alone) the same make
+  would take about 9 h 20 min, over the eight hours asked. Used memory
+  peaked at 47.0 GB during release 1.0's own ECO stage, within 1 GB of the
+  machine's 47 GB; the release 1.1 ECO stage peaked at 40.1 GB. The two
+  sign-off runs can go side by side (`make signoff SIDE_BY_SIDE=1`), but
+  run E4's pair peaked at 46.1 GB, so `make signoff` runs them one after
+  the other by default (runs/E4.rst).
+- Release 1.1 keeps 24 removed backlog registers as clock loads, out of
+  their chains with their inputs tied low (specification, section 11.2).
+  They take no scan test, and they cost 24 scan registers' area and clock
+  power.
 
 ## Use
 
