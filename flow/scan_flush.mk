@@ -23,16 +23,17 @@ scan-flush: $(NETLIST)
 # Cases
 # ------------------------------------------------------------------------------
 # The three-chain netlist must pass. Each broken copy, made from it by a
-# patch, must fail, and for the reason it was made for.
-SCAN_FLUSH_FAILURES = broken_si:'chain 1 is broken after' \
-                      unbalanced:'chain lengths 3 to 6 differ' \
-                      gated_clock:'2 of 3 chains' \
-                      enable_inverted:'SE of .*u_lane/q_reg.0.* is not driven from scan_en' \
-                      off_chain:'1 scan flops are on no chain'
-# With the list of flops allowed off chain, the tied-off spare flop passes and
-# one whose output drives a buffer fails.
+# patch, must fail, and for the reason it was made for. An item is the copy's
+# name, whether the list of flops allowed off chain is read (listed or -),
+# and the reason. With the list, the tied-off spare flop of off_chain.patch
+# passes, and one whose output drives a buffer fails.
 SCAN_FLUSH_OFF_CHAIN = $(SCAN_FLUSH_CASES)/off_chain.txt
-SCAN_FLUSH_LISTED    = off_chain_driving:'spare_reg.* is listed off chain but its QN drives'
+SCAN_FLUSH_FAILURES  = broken_si:-:'chain 1 is broken after' \
+                       unbalanced:-:'chain lengths 3 to 6 differ' \
+                       gated_clock:-:'2 of 3 chains' \
+                       enable_inverted:-:'SE of .*u_lane/q_reg.0.* is not driven from scan_en' \
+                       off_chain:-:'1 scan flops are on no chain' \
+                       off_chain_driving:listed:'spare_reg.* is listed off chain but its QN drives'
 
 scan-flush-case:
 	@mkdir -p $(SCAN_FLUSH_DIR)
@@ -40,17 +41,6 @@ scan-flush-case:
 	   $(SCAN_FLUSH_CASES)/stitched.v 3 > $(SCAN_FLUSH_DIR)/stitched.log 2>&1 \
 	   || { cat $(SCAN_FLUSH_DIR)/stitched.log; echo "scan-flush-case: stitched.v failed"; exit 1; }
 	@echo "scan-flush-case: stitched.v passed"
-	@for item in $(SCAN_FLUSH_FAILURES); do \
-	   name=$${item%%:*}; reason=$${item#*:}; log=$(SCAN_FLUSH_DIR)/$$name.log; \
-	   patch --quiet --output=- $(SCAN_FLUSH_CASES)/stitched.v $(SCAN_FLUSH_CASES)/$$name.patch \
-	     > $(SCAN_FLUSH_DIR)/$$name.v || exit 1; \
-	   if BUILD_DIR=$(abspath $(SCAN_FLUSH_DIR))/$$name $(SCAN_FLUSH) \
-	        $(SCAN_FLUSH_DIR)/$$name.v 3 > $$log 2>&1; then \
-	     echo "scan-flush-case: $$name.v passed"; exit 1; fi; \
-	   grep -q "^scan_flush: FAIL .*$$reason" $$log \
-	     || { cat $$log; echo "scan-flush-case: $$name.v failed without '$$reason'"; exit 1; }; \
-	   echo "scan-flush-case: $$name.v rejected as expected"; \
-	 done
 	@patch --quiet --output=- $(SCAN_FLUSH_CASES)/stitched.v $(SCAN_FLUSH_CASES)/off_chain.patch \
 	   > $(SCAN_FLUSH_DIR)/off_chain_listed.v
 	@OFF_CHAIN=$(SCAN_FLUSH_OFF_CHAIN) BUILD_DIR=$(abspath $(SCAN_FLUSH_DIR))/off_chain_listed $(SCAN_FLUSH) \
@@ -59,11 +49,13 @@ scan-flush-case:
 	@grep -q '^off chain: 1 listed scan flops' $(SCAN_FLUSH_DIR)/off_chain_listed.log \
 	   || { cat $(SCAN_FLUSH_DIR)/off_chain_listed.log; echo "scan-flush-case: off_chain.v passed without its list read"; exit 1; }
 	@echo "scan-flush-case: off_chain.v with its list passed"
-	@for item in $(SCAN_FLUSH_LISTED); do \
-	   name=$${item%%:*}; reason=$${item#*:}; log=$(SCAN_FLUSH_DIR)/$$name.log; \
+	@for item in $(SCAN_FLUSH_FAILURES); do \
+	   name=$${item%%:*}; rest=$${item#*:}; list=$${rest%%:*}; reason=$${rest#*:}; \
+	   log=$(SCAN_FLUSH_DIR)/$$name.log; off_chain=; \
+	   if [ "$$list" = listed ]; then off_chain=$(SCAN_FLUSH_OFF_CHAIN); fi; \
 	   patch --quiet --output=- $(SCAN_FLUSH_CASES)/stitched.v $(SCAN_FLUSH_CASES)/$$name.patch \
 	     > $(SCAN_FLUSH_DIR)/$$name.v || exit 1; \
-	   if OFF_CHAIN=$(SCAN_FLUSH_OFF_CHAIN) BUILD_DIR=$(abspath $(SCAN_FLUSH_DIR))/$$name $(SCAN_FLUSH) \
+	   if OFF_CHAIN=$$off_chain BUILD_DIR=$(abspath $(SCAN_FLUSH_DIR))/$$name $(SCAN_FLUSH) \
 	        $(SCAN_FLUSH_DIR)/$$name.v 3 > $$log 2>&1; then \
 	     echo "scan-flush-case: $$name.v passed"; exit 1; fi; \
 	   grep -q "^scan_flush: FAIL .*$$reason" $$log \
