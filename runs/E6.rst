@@ -68,7 +68,7 @@ stage gave the same lines up to its detailed route (1,544 s there).
 
 ``signoff run signoff/pcie_rx_tile_eco.toml --release -j 8`` (signoff
 1.6d; the release bars, nothing pending under signoff's own checks),
-from 13:50 to 14:35:48 UTC after release 1.0's run:
+from 14:13:31 to 14:35:48 UTC, after release 1.0's run:
 
 .. code-block:: text
 
