@@ -102,7 +102,9 @@ antenna, rebuilt, levels, faults``, its figures those of run C7 (setup
 -------------
 
 - ``make clock-report`` and ``make eco-clock-report``: clock_report PASS
-  at both corners for both releases, 51 scheduled offsets each.
+  at both corners for both releases, 51 scheduled offsets each; release
+  1.0's report rewrote doc/skew_table.rst in the clean checkout without a
+  change.
 - ``make scan-flush`` (release 1.0): ``scan_flush: PASS 16 chains flushed
   in 1458 cycles``.
 - ``make eco-scan-flush``: FAIL in the clean run, ``24 scan flops are on
