@@ -2,12 +2,39 @@
 # eco.tcl
 # Timing repair on the routed tile
 # ==============================================================================
+# The stage runs as a series of sessions, each with one task, which flow.mk
+# starts in turn:
+#   ECO_PHASE=edit, ECO_ROUND=n   measures its input with extracted parasitics
+#     (the routed database in round 1, the route of round n-1 after it). It
+#     then either writes the stage's database, or edits the netlist and writes
+#     5_4_eco_edited.odb for the route;
+#   ECO_PHASE=route, ECO_ROUND=n  routes 5_4_eco_edited.odb and writes
+#     5_4_eco_routed.odb.
+# The detailed router's first pass covers the whole die and takes about 40 GB
+# here, and a session that has routed keeps most of that memory, so every
+# route has a session to itself, which holds no timing data.
 
 set eco_start   [clock seconds]
 set step_start  $eco_start
 
+set phase      [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "edit"}]
+set round      [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set max_rounds 2
+set edited     5_4_eco_edited.odb
+set routed     5_4_eco_routed.odb
+set state      $::env(OBJECTS_DIR)/5_4_eco_state.tcl
+set done       $::env(OBJECTS_DIR)/5_4_eco_done
+if {$phase eq "route"} {
+  set input $edited
+} elseif {$phase eq "edit"} {
+  set input [expr {$round == 1 ? "5_3_fillcell.odb" : $routed}]
+} else {
+  error "eco: ECO_PHASE is $phase, not edit or route"
+}
+puts "eco: round $round, $phase, from $input"
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $input 5_route.sdc
 
 set block       [ord::get_db_block]
 set spef        $::env(OBJECTS_DIR)/5_4_eco.spef
@@ -272,60 +299,6 @@ proc router_violations {} {
   return [$category getMarkerCount]
 }
 
-set violations_before [router_violations]
-eco_step load
-
-extract_routed $::env(RESULTS_DIR)/5_3_fillcell.odb
-eco_step extraction
-
-# Port budgets count from the built tree's mean arrival, so the constraints are
-# read again with the tree marked as built. Each budget's reference register
-# is the one nearest the mean when the constraints are read, so they are read
-# after the extracted parasitics, as sign-off reads them. Read before, with
-# no wire parasitics, they put the budgets of run C4 on other registers, and
-# this stage read func setup at -18.3 ps where sign-off read -4.5 ps.
-set ::clock_tree_built 1
-source $::env(TILE_SDC_FILE)
-set before [slack_summary before]
-
-# Misses at either corner
-set missed 0
-dict for {corner checks} $before {
-  dict for {check slack} $checks {
-    if {$slack < 0} {
-      set missed 1
-    }
-  }
-}
-
-set slews_before [clock_pin_slews $::env(RESULTS_DIR)/5_3_fillcell.odb \
-                   [expr {$clock_slew_limit - $clock_slew_margin}]]
-eco_step "clock-pin slew"
-
-# With ECO_REPAIR at 0 the timing repair is off, and the stage only measures
-# unless a clock net is to be split, which puts a routed database through the
-# final stage and sign-off before its repair is run.
-set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
-set repair_timing [expr {$missed && $repair}]
-if {!$repair_timing && [dict size $slews_before] == 0} {
-  puts [expr {$missed ? "eco: repair is off, database unchanged" : "eco: no setup, hold or clock-slew miss, database unchanged"}]
-  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
-  file copy -force $::env(TILE_SDC_FILE) $::env(RESULTS_DIR)/5_route.sdc
-  file delete $spef
-  eco_step write
-  exit
-}
-
-# ------------------------------------------------------------------------------
-# Rounds
-# ------------------------------------------------------------------------------
-# The first round splits clock nets and repairs a miss found at the start;
-# a second round repairs what the first left.
-set stage_before $before
-set max_rounds   2
-for {set round 1} {1} {incr round} {
-puts "eco: round $round"
-
 # ------------------------------------------------------------------------------
 # Netlist snapshot
 # ------------------------------------------------------------------------------
@@ -371,6 +344,192 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# ------------------------------------------------------------------------------
+# Route phase
+# ------------------------------------------------------------------------------
+if {$phase eq "route"} {
+set violations_before [router_violations]
+eco_step load
+
+# Router settings of the routing stage
+set route_args [list -output_drc $drc_report]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1
+
+# Even for a few changed nets the router's first pass covers the whole die,
+# at the time and memory of the routing stage's own first pass.
+set_thread_count $::env(NUM_CORES)
+
+# On a routed block the router can stop with DRT-1231 (a pin without access
+# point) on a net that the repair did not touch. That net loses its wires as
+# well and the route starts again, at most twice.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$message ne "DRT-1231" || $attempt > 2} {
+    error "eco: detailed routing failed ($message)"
+  }
+  set nets {}
+  foreach line [split $output \n] {
+    if {![string match "*DRT-1231*" $line]} {
+      continue
+    }
+    foreach token [regexp -all -inline {[^\s,()]+} $line] {
+      set iterm [$block findITerm $token]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend nets [[$iterm getNet] getName]
+      }
+      if {[$block findNet $token] ne "NULL"} {
+        lappend nets $token
+      }
+    }
+  }
+  if {[llength $nets] == 0} {
+    error "eco: DRT-1231 names no net"
+  }
+  foreach name [lsort -unique $nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: wires of $name removed after DRT-1231"
+  }
+}
+eco_step "detailed route"
+
+if {![design_is_routed]} {
+  error "eco: unrouted nets after detailed routing"
+}
+set violations_after [router_violations]
+puts "eco: routing violations $violations_before before, $violations_after after"
+if {$violations_after > $violations_before} {
+  error "eco: more routing violations than the router left"
+}
+
+# Fill and supply pins
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+eco_step fill
+
+write_db $::env(RESULTS_DIR)/$routed
+file delete $::env(RESULTS_DIR)/$edited
+eco_step write
+puts "eco: total [expr {[clock seconds] - $eco_start}] s"
+exit
+}
+
+# ------------------------------------------------------------------------------
+# Edit phase: figures of the input
+# ------------------------------------------------------------------------------
+eco_step load
+extract_routed $::env(RESULTS_DIR)/$input
+eco_step extraction
+
+# Port budgets count from the built tree's mean arrival, so the constraints are
+# read again with the tree marked as built. Each budget's reference register
+# is the one nearest the mean when the constraints are read, so they are read
+# after the extracted parasitics, as sign-off reads them. Read before, with
+# no wire parasitics, they put the budgets of run C4 on other registers, and
+# this stage read func setup at -18.3 ps where sign-off read -4.5 ps.
+set ::clock_tree_built 1
+source $::env(TILE_SDC_FILE)
+set now [slack_summary [expr {$round == 1 ? "before" : "after[expr {$round - 1}]"}]]
+
+# The figures at the stage's start are kept for its last session.
+if {$round == 1} {
+  set stream [open $state w]
+  puts $stream "# Generated by flow/eco.tcl: figures of the routed database"
+  puts $stream [list set stage_before $now]
+  close $stream
+} else {
+  source $state
+}
+
+# Misses at either corner
+set missed 0
+dict for {corner checks} $now {
+  dict for {check slack} $checks {
+    if {$slack < 0} {
+      set missed 1
+    }
+  }
+}
+
+set slews [clock_pin_slews $::env(RESULTS_DIR)/$input [expr {$clock_slew_limit - $clock_slew_margin}]]
+eco_step "clock-pin slew"
+
+# With ECO_REPAIR at 0 the timing repair is off, and the stage only measures
+# unless a clock net is to be split, which puts a routed database through the
+# final stage and sign-off before its repair is run. The first round splits
+# clock nets and repairs a miss found at the start; a second round repairs
+# what the first left.
+set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
+if {$round == 1} {
+  set repair_timing [expr {$missed && $repair}]
+  if {!$repair_timing && [dict size $slews] == 0} {
+    puts [expr {$missed ? "eco: repair is off, database unchanged" : "eco: no setup, hold or clock-slew miss, database unchanged"}]
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+    file copy -force $::env(TILE_SDC_FILE) $::env(RESULTS_DIR)/5_route.sdc
+    file delete $spef $state
+    close [open $done w]
+    eco_step write
+    exit
+  }
+  set slews_before $slews
+} elseif {$missed && $repair && $round <= $max_rounds} {
+  puts "eco: round [expr {$round - 1}] leaves a timing miss, so repair runs in round $round"
+  set repair_timing 1
+  set slews_before [dict create]
+} else {
+  # Rerouted nets move slack by a few ps either way. A check that ends below
+  # zero and more than 5 ps worse than it was at the stage's start stops the
+  # stage before the database is written. A clock pin still over the limit is
+  # reported for sign-off to judge.
+  set over_limit 0
+  dict for {pin slew} $slews {
+    if {$slew > $clock_slew_limit} {
+      puts [format "eco: clock pin %s still at %.2f ps at the typical corner" $pin $slew]
+      incr over_limit
+    }
+  }
+  puts "eco: $over_limit clock pins over $clock_slew_limit ps at the typical corner after the stage"
+  dict for {corner checks} $now {
+    dict for {check slack} $checks {
+      set loss [expr {[dict get $stage_before $corner $check] - $slack}]
+      if {$loss > 0} {
+        puts [format "eco: %s %s %.2f ps worse after the stage" $corner $check $loss]
+      }
+      if {$slack < 0 && $loss > 5.0} {
+        error "eco: $corner $check worse after the stage"
+      }
+    }
+  }
+
+  # Repaired database
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(TILE_SDC_FILE) $::env(RESULTS_DIR)/5_route.sdc
+  file delete $::env(RESULTS_DIR)/$routed $spef $state
+  close [open $done w]
+  eco_step write
+  puts "eco: total [expr {[clock seconds] - $eco_start}] s"
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Edit phase: netlist snapshot
+# ------------------------------------------------------------------------------
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 
@@ -446,7 +605,7 @@ if {$repair_timing} {
     set dbu [$block getDbUnitsPerMicron]
     for {set index 0} {$index < $count} {incr index} {
       insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
-        -buffer_name eco_hold$inserted -net_name eco_hold_net$inserted \
+        -buffer_name eco_hold${round}_$inserted -net_name eco_hold_net${round}_$inserted \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       incr inserted
     }
@@ -548,141 +707,7 @@ array unset layout_before
 global_route -end_incremental
 eco_step "global route"
 
-# Router settings of the routing stage
-set route_args [list -output_drc $drc_report]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1
-
-# Even for a few changed nets the router's first pass covers the whole die,
-# at the time and memory of the routing stage's own first pass.
-set_thread_count $::env(NUM_CORES)
-
-# On a routed block the router can stop with DRT-1231 (a pin without access
-# point) on a net that the repair did not touch. That net loses its wires as
-# well and the route starts again, at most twice.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$message ne "DRT-1231" || $attempt > 2} {
-    error "eco: detailed routing failed ($message)"
-  }
-  set nets {}
-  foreach line [split $output \n] {
-    if {![string match "*DRT-1231*" $line]} {
-      continue
-    }
-    foreach token [regexp -all -inline {[^\s,()]+} $line] {
-      set iterm [$block findITerm $token]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend nets [[$iterm getNet] getName]
-      }
-      if {[$block findNet $token] ne "NULL"} {
-        lappend nets $token
-      }
-    }
-  }
-  if {[llength $nets] == 0} {
-    error "eco: DRT-1231 names no net"
-  }
-  foreach name [lsort -unique $nets] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco: wires of $name removed after DRT-1231"
-  }
-}
-eco_step "detailed route"
-
-if {![design_is_routed]} {
-  error "eco: unrouted nets after detailed routing"
-}
-set violations_after [router_violations]
-puts "eco: routing violations $violations_before before, $violations_after after"
-if {$violations_after > $violations_before} {
-  error "eco: more routing violations than the router left"
-}
-
-# Fill and supply pins
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-eco_step fill
-
-# ------------------------------------------------------------------------------
-# Figures after the round
-# ------------------------------------------------------------------------------
-set repaired $::env(OBJECTS_DIR)/5_4_eco.odb
-write_db $repaired
-extract_routed $repaired
-eco_step extraction
-set slews_after [clock_pin_slews $repaired [expr {$clock_slew_limit - $clock_slew_margin}]]
-file delete $repaired
-eco_step "clock-pin slew"
-set after [slack_summary after]
-
-# A round that split clock nets moves their loads' arrival, and with it
-# hold and setup on their paths, which this session could time only once
-# the new nets were routed and extracted. A miss then gets a second round,
-# of timing repair only, when repair is on.
-set missed_after 0
-dict for {corner checks} $after {
-  dict for {check slack} $checks {
-    if {$slack < 0} {
-      set missed_after 1
-    }
-  }
-}
-if {$round < $max_rounds && $repair && $missed_after} {
-  puts "eco: round $round leaves a timing miss, so repair runs in round [expr {$round + 1}]"
-  set before $after
-  set missed 1
-  set repair_timing 1
-  set slews_before [dict create]
-  set violations_before $violations_after
-  continue
-}
-break
-}
+write_db $::env(RESULTS_DIR)/$edited
 file delete $spef
-
-# Rerouted nets move slack by a few ps either way. A check that ends below
-# zero and more than 5 ps worse than it was at the stage's start stops the
-# stage before the database is written. A clock pin still over the limit is
-# reported for sign-off to judge.
-set over_limit 0
-dict for {pin slew} $slews_after {
-  if {$slew > $clock_slew_limit} {
-    puts [format "eco: clock pin %s still at %.2f ps at the typical corner" $pin $slew]
-    incr over_limit
-  }
-}
-puts "eco: $over_limit clock pins over $clock_slew_limit ps at the typical corner after the stage"
-dict for {corner checks} $after {
-  dict for {check slack} $checks {
-    set loss [expr {[dict get $stage_before $corner $check] - $slack}]
-    if {$loss > 0} {
-      puts [format "eco: %s %s %.2f ps worse after the stage" $corner $check $loss]
-    }
-    if {$slack < 0 && $loss > 5.0} {
-      error "eco: $corner $check worse after the stage"
-    }
-  }
-}
-
-# Repaired database
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(TILE_SDC_FILE) $::env(RESULTS_DIR)/5_route.sdc
 eco_step write
 puts "eco: total [expr {[clock seconds] - $eco_start}] s"

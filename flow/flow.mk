@@ -130,11 +130,22 @@ flow-route: flow-grt
 
 # The last setup and hold misses are repaired on the routed database with
 # extracted parasitics. The stage reads the router's filled database, so that
-# it repeats, and writes the database that the final stage reads. Its detailed
-# route takes the routing stage's thread count.
+# it repeats, and writes the database that the final stage reads. Each round
+# is an edit session and a route session (see flow/eco.tcl); the edit session
+# of the round after the last measures, and writes the stage's database. Its
+# detailed route takes the routing stage's thread count.
+FLOW_OBJECTS = $(FLOW_BUILD)/objects/asap7/pcie_rx_tile/base
+FLOW_ECO_RUN = $(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+FLOW_ECO     = rm -f $(FLOW_OBJECTS)/5_4_eco_done && \
+               for round in 1 2 3; do \
+                 $(FLOW_ECO_RUN) ECO_PHASE=edit ECO_ROUND=$$round RUN_LOG_NAME_STEM=5_4_eco_$${round}_edit run || exit 1; \
+                 [ -f $(FLOW_OBJECTS)/5_4_eco_done ] && break; \
+                 $(FLOW_ECO_RUN) ECO_PHASE=route ECO_ROUND=$$round RUN_LOG_NAME_STEM=5_4_eco_$${round}_route run || exit 1; \
+               done && \
+               if [ ! -f $(FLOW_OBJECTS)/5_4_eco_done ]; then echo "flow: the ECO stage wrote no database"; exit 1; fi
+
 flow-eco: flow-route
-	$(call flow_stage,eco,$(ECO_INPUTS) <(echo $(FLOW_ROUTE_CORES)),5_route.odb, \
-	  $(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run)
+	$(call flow_stage,eco,$(ECO_INPUTS) <(echo $(FLOW_ROUTE_CORES)),5_route.odb,$(FLOW_ECO))
 
 flow-final: flow-eco
 	$(call flow_stage,final,$(FINAL_INPUTS),6_final.gds, \
