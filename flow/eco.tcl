@@ -131,6 +131,65 @@ puts [format "eco_slew_pins: %d worst %.2f at %s" $count $worst $worst_pin]
   return $slews
 }
 
+# ------------------------------------------------------------------------------
+# Clock dummy loads off the strap pairs
+# ------------------------------------------------------------------------------
+# post_cts.tcl moves every cell that drives a clock net under a strap pair
+# (strap_columns.tcl), and leaves the tree's dummy loads where the tree
+# builder put them. The larger of those are clock inverters of up to twenty
+# times the unit size, which switch twice in every cycle as the buffers do:
+# in run C8 a CKINVDCx20 load drew 10 uW at the end of a row beside record
+# RAM slice 5, 4 um of rail from its strap pair, and the static drop there
+# read 1.06% against the 1% bar. Every dummy load that can cover a strap
+# pair and does not stand under one is moved under the nearest in round 1.
+proc clock_dummy_loads {block} {
+  set pairs  [strap_pairs $block]
+  set widest 0
+  foreach pair $pairs {
+    set widest [expr {max($widest, [lindex $pair 1] - [lindex $pair 0])}]
+  }
+  set loads {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master] && ![string match CKINV* $master]} {
+      continue
+    }
+    set clock  0
+    set drives 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[$iterm isInputSignal] && [$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+      if {[$iterm isOutputSignal]} {
+        set drives 1
+      }
+    }
+    if {!$clock || $drives || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] - [$box xMin] < $widest} {
+      continue
+    }
+    set covered 0
+    foreach pair $pairs {
+      lassign $pair x0 x1 y0 y1
+      if {[$box xMin] <= $x0 && $x1 <= [$box xMax] && $y0 <= [$box yMin] && [$box yMax] <= $y1} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend loads $inst
+    }
+  }
+  return $loads
+}
+
 # A clock net with a pin over the limit less the margin is split in two along
 # the longer side of its loads' bounding box, where the two parts spread
 # least about their means. The part farther from the driver gets a copy of
@@ -478,7 +537,10 @@ eco_step "clock-pin slew"
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
 if {$round == 1} {
   set repair_timing [expr {$missed && $repair}]
-  if {!$repair_timing && [dict size $slews] == 0} {
+  source $::env(TILE_FLOW_DIR)/strap_columns.tcl
+  set dummy_loads [clock_dummy_loads $block]
+  puts "eco: [llength $dummy_loads] clock dummy loads that can cover a strap pair stand off one"
+  if {!$repair_timing && [dict size $slews] == 0 && [llength $dummy_loads] == 0} {
     puts [expr {$missed ? "eco: repair is off, database unchanged" : "eco: no setup, hold or clock-slew miss, database unchanged"}]
     file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
     file copy -force $::env(TILE_SDC_FILE) $::env(RESULTS_DIR)/5_route.sdc
@@ -492,6 +554,7 @@ if {$round == 1} {
   puts "eco: round [expr {$round - 1}] leaves a timing miss, so repair runs in round $round"
   set repair_timing 1
   set slews_before [dict create]
+  set dummy_loads {}
 } else {
   # Rerouted nets move slack by a few ps either way. A check that ends below
   # zero and more than 5 ps worse than it was at the stage's start stops the
@@ -620,12 +683,13 @@ if {$repair_timing} {
 # ------------------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------------------
-# The new clock buffers go under strap pairs first, clear of fixed cells.
-# One that finds no place there is left to the legalizer, and named.
+# The new clock buffers and the dummy loads go under strap pairs first, clear
+# of fixed cells. One that finds no place there is left to the legalizer, and
+# named.
 source $::env(TILE_FLOW_DIR)/strap_columns.tcl
 set dbu    [$block getDbUnitsPerMicron]
 set placed {}
-foreach buffer $clock_buffers {
+foreach buffer [concat $clock_buffers $dummy_loads] {
   if {[catch {snap_to_strap_pairs $block [list $buffer]} message]} {
     puts "eco: [$buffer getName] not under a strap pair: $message"
   } else {
