@@ -137,9 +137,10 @@ export PRE_DETAIL_ROUTE_TCL    = $(FLOW_DIR)/pre_drt.tcl
 # round of timing repair.
 export ECO_REPAIR              = 1
 export ECO_HOLD_MARGIN         = 5
-# The scan-enable net of u_framer/mark_marks[286] stopped run C8's ECO route
-# on DRT-1231, so it is routed again from the start.
-export ECO_FREE_NETS           = net18509
+# Nets that stopped run C8's ECO routes on DRT-1231 (the scan-enable net of
+# u_framer/mark_marks[286], and a descrambler net of lane 6 once the dummy
+# loads moved), so they are routed again from the start of each route.
+export ECO_FREE_NETS           = net18509 gen_lane\[6\].u_front_end/u_descrambler_gen3/_371_
 
 # ------------------------------------------------------------------------------
 # Final

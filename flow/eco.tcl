@@ -427,16 +427,36 @@ lappend route_args -verbose 1
 set_thread_count $::env(NUM_CORES)
 
 # On a routed block the router can stop with DRT-1231 (a pin without access
-# point) on a net that the repair did not touch. That net loses its wires as
-# well and the route starts again, at most twice.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_args} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# point) on a net that the repair did not touch. The pass that stops keeps
+# the violations that it has made by then, and a second route in the same
+# session ended with them in run C8. The nets that the message names are
+# therefore added to 5_4_eco_free_nets.txt and the session leaves without a
+# database; flow.mk starts the route session again, which frees the listed
+# nets' wires in the edited database before it routes.
+set retry_nets $::env(OBJECTS_DIR)/5_4_eco_free_nets.txt
+set retry      $::env(OBJECTS_DIR)/5_4_eco_retry
+if {[file exists $retry_nets]} {
+  set stream [open $retry_nets]
+  set listed [regexp -all -inline {\S+} [read $stream]]
+  close $stream
+  foreach name $listed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name of [file tail $retry_nets] not found"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: wires of $name removed after an earlier DRT-1231"
   }
-  if {$message ne "DRT-1231" || $attempt > 2} {
+}
+
+utl::teeStringBegin
+set failed [catch {detailed_route {*}$route_args} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  if {$message ne "DRT-1231"} {
     error "eco: detailed routing failed ($message)"
   }
   set nets {}
@@ -457,13 +477,14 @@ for {set attempt 1} {1} {incr attempt} {
   if {[llength $nets] == 0} {
     error "eco: DRT-1231 names no net"
   }
+  set stream [open $retry_nets a]
   foreach name [lsort -unique $nets] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "eco: wires of $name removed after DRT-1231"
+    puts $stream $name
+    puts "eco: $name stopped the router (DRT-1231), so the route starts again without its wires"
   }
+  close $stream
+  close [open $retry w]
+  exit
 }
 eco_step "detailed route"
 
@@ -746,7 +767,9 @@ eco_step legalization
 # names. A pass that the router stops on DRT-1231 keeps the violations it
 # has made by then, which a second route does not remove, so a net that
 # stopped an earlier run of this stage is freed before the first route.
-set free_nets [expr {[info exists ::env(ECO_FREE_NETS)] ? $::env(ECO_FREE_NETS) : ""}]
+# The names keep the database's escapes, so they are split on white space
+# rather than read as a Tcl list.
+set free_nets [regexp -all -inline {\S+} [expr {[info exists ::env(ECO_FREE_NETS)] ? $::env(ECO_FREE_NETS) : ""}]]
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {

@@ -136,11 +136,19 @@ flow-route: flow-grt
 # detailed route takes the routing stage's thread count.
 FLOW_OBJECTS = $(FLOW_BUILD)/objects/asap7/pcie_rx_tile/base
 FLOW_ECO_RUN = $(ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
-FLOW_ECO     = rm -f $(FLOW_OBJECTS)/5_4_eco_done && \
+# A route session that the router stops on DRT-1231 leaves a retry mark,
+# and starts again from the edited database, at most three times a round.
+FLOW_ECO     = rm -f $(FLOW_OBJECTS)/5_4_eco_done $(FLOW_OBJECTS)/5_4_eco_free_nets.txt && \
                for round in 1 2 3; do \
                  $(FLOW_ECO_RUN) ECO_PHASE=edit ECO_ROUND=$$round RUN_LOG_NAME_STEM=5_4_eco_$${round}_edit run || exit 1; \
                  [ -f $(FLOW_OBJECTS)/5_4_eco_done ] && break; \
-                 $(FLOW_ECO_RUN) ECO_PHASE=route ECO_ROUND=$$round RUN_LOG_NAME_STEM=5_4_eco_$${round}_route run || exit 1; \
+                 for attempt in 1 2 3; do \
+                   rm -f $(FLOW_OBJECTS)/5_4_eco_retry; \
+                   $(FLOW_ECO_RUN) ECO_PHASE=route ECO_ROUND=$$round \
+                     RUN_LOG_NAME_STEM=5_4_eco_$${round}_route_$$attempt run || exit 1; \
+                   [ -f $(FLOW_OBJECTS)/5_4_eco_retry ] || break; \
+                 done; \
+                 if [ -f $(FLOW_OBJECTS)/5_4_eco_retry ]; then echo "flow: DRT-1231 stopped three ECO routes"; exit 1; fi; \
                done && \
                if [ ! -f $(FLOW_OBJECTS)/5_4_eco_done ]; then echo "flow: the ECO stage wrote no database"; exit 1; fi
 
