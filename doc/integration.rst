@@ -51,14 +51,12 @@ Constraints     on the netlist                   an object that they name is not
                                                  read stops on an error
 ==============  ===============================  ==============================================
 
-The views of run C7 were built from that run's final database (flow commit
-2ee42b0), whose detailed routing ended with no violation and whose whole
-sign-off run is recorded in run C7's record. Every figure below that comes
-from a run names it. Run C7's layout predates four RTL mends (lock loss,
-COM search after a loss of symbol lock, the stamp of held rows, and the
-ring's answer after a core reset). The mended RTL has no final database
-yet, because the ECO stage of its run C8 did not finish, so no views of it
-exist and the figures below are run C7's.
+The views of run C8 were built from that run's final database (the
+mended RTL, flow commit 95f30db), whose detailed routing ended with no
+violation and whose whole sign-off runs are recorded in run C8's record.
+Every figure below that comes from a run names it; figures of earlier runs
+describe the RTL before the mends of lock loss, COM search, stamps of held
+rows and the ring's answer after a core reset.
 
 2. Placement
 ============
@@ -118,7 +116,7 @@ two halves of ts_gray.
 ---------------
 
 The supply pins are the tile's VDD and VSS straps on M8, 1.6 um wide and
-running the full width of the tile. In run C7's abstract each net has two
+running the full width of the tile. In run C8's abstract each net has two
 straps in every 10.8 um, at a pitch of 5.4 um per net (32 VDD and 33 VSS
 straps, section 3). The straps are 1.6 um wide and 1.1 um apart, so VDD and
 VSS alternate every 2.7 um.
@@ -129,7 +127,7 @@ VSS alternate every 2.7 um.
 The top feeds the M8 pins from M9 straps that cross them. The tile's drop
 is computed with the M9 straps below, placed in each copy's own frame, and
 every crossing of a strap with an M8 pin of its net is a feed point. In
-run C7 these were 320 points on VDD and 330 on VSS. A copy in FN or S can
+run C8 these were 320 points on VDD and 330 on VSS. A copy in FN or S can
 always be placed so that the straps fall at these offsets of its own frame,
 because VSS lies half a pitch from VDD.
 
@@ -164,7 +162,7 @@ only at the feed points above.
 The four functional clocks are asynchronous to each other, and the tile
 contains every synchronizer between them. Each clock enters through a test
 clock mux beside its pin. The insertion delay from each clock pin to the
-tile's registers, with an ideal edge at the pin, is given below for run C7.
+tile's registers, with an ideal edge at the pin, is given below for run C8.
 The mean is the one that the hand-off budgets count from, and the least
 and greatest are the timing model's clock tree arcs (rising edge). No
 model is written for shift mode, so scan_clk has its mean only. The top
@@ -173,11 +171,11 @@ adds its own driver's delay outside the pin.
 ==========  ==========  ======  ===========================  ===========================
 Clock       Frequency   Edge    SS min / mean / max (ps)     FF min / mean / max (ps)
 ==========  ==========  ======  ===========================  ===========================
-core_clk    1.0 GHz     south   260.2 / 287.7 / 314.1        165.8 / 192.9 / 219.7
-fab_clk     1.1 GHz     north   138.9 / 160.4 / 195.0        94.6 / 114.5 / 145.4
-ts_clk      250 MHz     west    81.9 / 85.5 / 89.3           55.4 / 57.9 / 60.6
-ring_clk    100 MHz     west    90.6 / 102.3 / 111.5         60.6 / 71.1 / 79.2
-scan_clk    100 MHz     east    -- / 381.3 / --              -- / 241.3 / --
+core_clk    1.0 GHz     south   256.2 / 292.6 / 318.8        168.4 / 196.7 / 223.7
+fab_clk     1.1 GHz     north   139.7 / 155.6 / 173.9        95.8 / 109.5 / 126.6
+ts_clk      250 MHz     west    82.1 / 86.6 / 91.0           55.6 / 58.8 / 61.9
+ring_clk    100 MHz     west    89.6 / 102.7 / 112.0         59.9 / 72.0 / 80.3
+scan_clk    100 MHz     east    -- / 373.9 / --              -- / 244.0 / --
 ==========  ==========  ======  ===========================  ===========================
 
 5.2 Port budgets at the boundary
@@ -188,21 +186,21 @@ arrival of its clock at the tile's registers. The hand-off constraints give
 the same budgets against the clock at the tile's own pin. An input's latest
 arrival moves later by the SS mean insertion delay and its earliest by the
 FF mean, and an output's times move earlier by the same amounts. The
-budgets of run C7's views are listed below, in ps after the clock edge at
+budgets of run C8's views are listed below, in ps after the clock edge at
 the tile's pin.
 
 =================================  ==========  ===========  ==========  ==========
 Ports                              Clock       Budget       Max (SS)    Min (FF)
 =================================  ==========  ===========  ==========  ==========
-phy_data, phy_sync_header,         core_clk    in 350, 50   637.7       242.9
+phy_data, phy_sync_header,         core_clk    in 350, 50   642.6       246.7
 phy_valid
-rec_ready                          fab_clk     in 500, 0    660.4       114.5
-rec_data, rec_valid                fab_clk     out 450, 0   289.6       -114.5
-ts_gray                            ts_clk      in 1600, 0   1685.5      57.9
-ring_in_data, ring_in_valid        ring_clk    in 4500, 0   4602.3      71.1
-ring_out_data, ring_out_valid      ring_clk    out 4500, 0  4397.7      -71.1
-scan_in (shift mode)               scan_clk    in 3000, 0   3381.3      241.3
-scan_out (shift mode)              scan_clk    out 3000, 0  2618.7      -241.3
+rec_ready                          fab_clk     in 500, 0    655.6       109.5
+rec_data, rec_valid                fab_clk     out 450, 0   294.4       -109.5
+ts_gray                            ts_clk      in 1600, 0   1686.6      58.8
+ring_in_data, ring_in_valid        ring_clk    in 4500, 0   4602.7      72.0
+ring_out_data, ring_out_valid      ring_clk    out 4500, 0  4397.3      -72.0
+scan_in (shift mode)               scan_clk    in 3000, 0   3373.9      244.0
+scan_out (shift mode)              scan_clk    out 3000, 0  2626.1      -244.0
 =================================  ==========  ===========  ==========  ==========
 
 The figures are the hand-off constraints' set_input_delay and
@@ -299,7 +297,7 @@ so that the top's own drivers are not counted twice. It holds a setup and
 a hold arc from every clocked input to its clock pin, a clock-to-output arc
 for every clocked output as a table over the output load, the least and
 greatest insertion delay of each clock, and the input capacitance of every
-pin. Its area is the tile's cell area (22,657.6 um2 in run C7), not its
+pin. Its area is the tile's cell area (23,265.9 um2 in run C8), not its
 outline.
 
 8.2 Use at the top
@@ -351,21 +349,21 @@ derate, and its clock-to-output arcs take the top's 5% on the tile's whole
 insertion delay. The hand-off budgets count from the mean arrival, where
 the flat constraints take the late arrival of the reference register. Each
 of these is about 5% of the insertion delay, and two of them add up on an
-input, which gives 2 x 5% of core_clk's 288 ps at SS (run C7), or 28.8 ps.
+input, which gives 2 x 5% of core_clk's 293 ps at SS (run C8), or 29.3 ps.
 The other 11 ps cover the reference register's own offset from the mean and
-the load tables. The figures of run C7's views are listed below.
+the load tables. The figures of run C8's views are listed below.
 
 ===========  ======  ======  ===============  ===============  ================
 Port         Corner  Check   Model (ps)       Flat (ps)        Difference (ps)
 ===========  ======  ======  ===============  ===============  ================
-phy_data[0]  SS      setup   550.9            514.1            +36.8
-rec_data[0]  SS      setup   233.7            261.7            -28.0
-phy_data[0]  FF      hold    54.1             29.9             +24.1
-rec_data[0]  FF      hold    75.8             67.5             +8.4
+phy_data[0]  SS      setup   555.4            518.2            +37.2
+rec_data[0]  SS      setup   259.6            286.5            -26.9
+phy_data[0]  FF      hold    50.3             25.7             +24.6
+rec_data[0]  FF      hold    61.4             54.8             +6.6
 ===========  ======  ======  ===============  ===============  ================
 
-A positive difference means that the model is optimistic. In run C7 it
-was optimistic by up to 37 ps on input setup and 24 ps on input hold, and
+A positive difference means that the model is optimistic. In run C8 it
+was optimistic by up to 37 ps on input setup and 25 ps on input hold, and
 the top keeps that margin at the tile's inputs.
 
 9. Layout checks

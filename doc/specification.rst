@@ -509,6 +509,15 @@ brought the own static solve from 2.11% to 0.94% on VDD and from 1.74% to
 placed and the denser M5 over the RAMs, read 0.85% on VDD (5.33 mV) and
 0.76% on VSS.
 
+The tree's dummy loads, which drive nothing, are left where the tree builder
+puts them, but the larger ones are clock inverters and buffers of up to
+twenty times the unit size, and switch as the drivers do. In run C8 a
+CKINVDCx20 dummy load drew 10.2 uW at the end of a rail beside record RAM
+slice 5, 4 um from its strap pair, and sign-off read 1.06% on VDD there
+(runs/C8.rst). The ECO stage's first round therefore moves every dummy
+load that can cover a strap pair under the nearest one, as the clock
+drivers stand, and the cells that it then overlaps are legalized around it.
+
 10. Scan
 ========
 
