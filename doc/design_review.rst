@@ -173,9 +173,10 @@ and the bench run or flow run that covers it. Bench runs are named by their
 ==================
 
 Every bench run named in the table exists and passes in run F2, and again
-in the whole sign-off runs of runs C3, C5 and C7 and the release runs of
-runs C6 and C7. The flow findings stand as listed below, with the whole
-sign-off runs of runs C5 and C7 and the release run of run C7.
+in the whole sign-off runs of runs C3, C5, C7 and C8 and the release runs
+of runs C6, C7 and C8. The flow findings stand as listed below, with the
+whole sign-off runs of runs C5, C7 and C8 and the release runs of runs C7
+and C8.
 
 =======  ====================================================================
 Id       Status
@@ -191,8 +192,8 @@ R11      the floorplan check holds the macro origins to the grid in CI (run
          P2); run C5's router found pin access for every pin, and
          sign-off's LVS found every pin on its net
 R12      placed setup at SS met on every clock in run P2; routed setup and
-         hold in both modes met in the sign-off runs of runs C5 and C7
-         and in run C7's release run, the rec_ready enable and the deskew
+         hold in both modes met in the sign-off runs of runs C5, C7 and
+         C8 and in the release runs of runs C7 and C8, the rec_ready enable and the deskew
          read paths included
 =======  ====================================================================
 

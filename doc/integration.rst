@@ -147,7 +147,7 @@ The specification allows 2% of static drop per rail from the bumps to the
 cells, and the tile and the top share it. The tile's own drop is at most
 1% (6.3 mV at the SS corner, 0.63 V) with the feed points above, and the
 top keeps the other 1% for its bumps, M9 straps and vias down to M8. In run
-C7 the tile's drop was 0.85% on VDD and 0.76% on VSS (estimates), within
+C8 the tile's drop was 0.97% on VDD and 0.69% on VSS (estimates), within
 its share. Those figures are estimates because most of the current is the
 RAMs', taken from their stated power, and the RAMs' Liberty has a typical
 corner only. The top's own drop adds to them in full, since the tile is fed
@@ -246,34 +246,34 @@ of scan_clk at up to 100 MHz. Outside shift mode scan_out has no defined
 value. The RAMs are not scanned, and neither are the six registers with an
 asynchronous set or reset.
 
-The chains of run C7 are listed below, as the scan flush check traced them
+The chains of run C8 are listed below, as the scan flush check traced them
 in the final netlist. A chain that passes from one clock tree to another
-holds a DLLx1 lockup latch at the change, 9 in all. The
+holds a DLLx1 lockup latch at the change, 10 in all. The
 scan registers have only an inverted output, so a chain with an odd number
 of registers delivers the complement of what was shifted in.
 
 =====  =========  ==========================  =======  ========
 Chain  Registers  Ports                       Latches  Output
 =====  =========  ==========================  =======  ========
-0      1,357      scan_in[0], scan_out[0]     0        inverted
-1      1,358      scan_in[1], scan_out[1]     0        true
-2      1,358      scan_in[2], scan_out[2]     0        true
-3      1,357      scan_in[3], scan_out[3]     0        inverted
-4      1,358      scan_in[4], scan_out[4]     1        true
-5      1,358      scan_in[5], scan_out[5]     0        true
-6      1,357      scan_in[6], scan_out[6]     1        inverted
-7      1,358      scan_in[7], scan_out[7]     1        true
-8      1,358      scan_in[8], scan_out[8]     1        true
-9      1,357      scan_in[9], scan_out[9]     0        inverted
-10     1,358      scan_in[10], scan_out[10]   0        true
-11     1,358      scan_in[11], scan_out[11]   0        true
-12     1,357      scan_in[12], scan_out[12]   0        inverted
-13     1,358      scan_in[13], scan_out[13]   1        true
-14     1,358      scan_in[14], scan_out[14]   2        true
-15     1,358      scan_in[15], scan_out[15]   2        true
+0      1,359      scan_in[0], scan_out[0]     0        inverted
+1      1,359      scan_in[1], scan_out[1]     0        inverted
+2      1,359      scan_in[2], scan_out[2]     0        inverted
+3      1,359      scan_in[3], scan_out[3]     0        inverted
+4      1,359      scan_in[4], scan_out[4]     0        inverted
+5      1,359      scan_in[5], scan_out[5]     1        inverted
+6      1,359      scan_in[6], scan_out[6]     1        inverted
+7      1,360      scan_in[7], scan_out[7]     1        true
+8      1,359      scan_in[8], scan_out[8]     1        inverted
+9      1,359      scan_in[9], scan_out[9]     0        inverted
+10     1,359      scan_in[10], scan_out[10]   0        inverted
+11     1,359      scan_in[11], scan_out[11]   0        inverted
+12     1,359      scan_in[12], scan_out[12]   1        inverted
+13     1,359      scan_in[13], scan_out[13]   1        inverted
+14     1,359      scan_in[14], scan_out[14]   2        inverted
+15     1,360      scan_in[15], scan_out[15]   2        true
 =====  =========  ==========================  =======  ========
 
-A full load or unload takes 1,358 scan_clk cycles, 13.6 us at 100 MHz.
+A full load or unload takes 1,360 scan_clk cycles, 13.6 us at 100 MHz.
 
 8. Timing model
 ===============
@@ -372,14 +372,14 @@ the top keeps that margin at the tile's inputs.
 The tile's layout checks and what each one covers are listed below.
 
 =====================  ==========================  ==============================================
-Check                  Area covered                Result in run C7
+Check                  Area covered                Result in run C8
 =====================  ==========================  ==============================================
-Detailed router's own  the whole tile, routing      no violation after eight passes and after
-design rules           layers M1 to M7 and vias     each ECO round
+Detailed router's own  the whole tile, routing      no violation after 16 passes and after
+design rules           layers M1 to M7 and vias     each of the ECO stage's routes
 Sign-off drc           80 of the tile's 396         no marker in the judged rules
                        windows, chosen by the
                        sign-off command
-Sign-off lvs           every net and pin            0 shorts, 0 of 132,292 nets open
+Sign-off lvs           every net and pin            passes (its net count was not read out)
 Sign-off antenna       none                         not applicable in the sign-off report
 =====================  ==========================  ==============================================
 

@@ -126,13 +126,13 @@ overflow and DRC are not measured before the clock tree and routing.
      - 18,619.0 standard cells, hold buffers 3.17%
      - C7.rst
    * - C8
-     - detailed routing of the mended RTL; the flow's ECO stage stopped with 83 router violations, and on its second run routed its first round clean and was killed for memory in its second round
-     - func +21.1 (SS), routed, flow's extraction
+     - signed off (whole run and release): the mended RTL from a clean checkout; the ECO stage's fifth run gave the final database
+     - func +25.9 (SS), sign-off
      - 0
-     - func +4.9 (FF), flow's extraction, RAM checks derated (estimate)
+     - func and shift +2.6 (FF, at a RAM pin, RAM checks derated, estimate)
      - 0
-     - 0 after 16 passes; 83 after the ECO stage's first run, 0 after its second run's first round
-     - 18,386.1 synthesized at scan register area (57.8%)
+     - 0 after 16 passes and after each ECO route of the fifth run
+     - 19,225.8 routed (60.5%)
      - C8.rst
    * - F3
      - function checks of release 1.1's patch; its bench fails on release 1.0's RTL as intended

@@ -11,40 +11,38 @@ hard macro with 16 RAM macros, and the analyzer places four copies.
 
 ![Routed tile](runs/layout.png)
 
-The picture shows the routed tile of run C7 (the RTL before the four mends
-below) with its standard cells coloured
-by unit and its 16 RAMs outlined. The lane front ends and deskew logic fill
-the south band around the eight deskew RAMs, the lane merge lies along their
-north edge, and the framer and most of the CRC check fill the middle. The
-north band holds the four pairs of record RAMs with the record FIFO along the
-north edge, the record builder east of the band and the rest of the CRC
-check in the north-west around the record RAMs.
-Hold, repair and clock buffers and the top-level clock and reset cells are
-grey.
+The picture shows the routed tile of run C8 with its standard cells
+coloured by unit and its 16 RAMs outlined. The lane front ends and deskew
+logic fill the south band around the eight deskew RAMs, and the lane merge
+lies along their north edge. The framer fills the middle and the east, and
+the CRC check the north-west of the middle and the north band between the
+record RAMs. The north band holds the four pairs of record RAMs with the
+record FIFO along the north edge and the record builder in the north-east;
+the register ring lies on the west edge. Hold, repair and clock buffers
+and the top-level clock and reset cells are grey.
 
 ## Status
 
-**The RTL of this tree is not signed off.** It carries four mends against
-release 1.0's RTL: windows formed before a lane loses lock are recorded, the
-COM search after a loss of symbol lock starts at the bit after the 16th
-faulty symbol, a row that a held COM ends is stamped from the COM's
-presentation, and after a core reset the core answers no ring request until
-it has seen the request low. The constraints also derate the RAMs' own
-setup and hold checks by 10%. The bench has a test of each mend that fails
-on the RTL before it, and the function checks pass (bench, coverage 98.8%
-of lines and 96.7% of branches, mutants 30 of 30 and 19 of 20, CI).
+The tile of this tree is run C8: the RTL with four mends against release
+1.0's RTL, laid out from a clean checkout and signed off. The mends:
+windows formed before a lane loses lock are recorded, the COM search after
+a loss of symbol lock starts at the bit after the 16th faulty symbol, a row
+that a held COM ends is stamped from the COM's presentation, and after a
+core reset the core answers no ring request until it has seen the request
+low. The constraints also derate the RAMs' own setup and hold checks by
+10%. The bench has a test of each mend that fails on the RTL before it, and
+the function checks pass (bench, coverage 98.8% of lines and 96.7% of
+branches, mutants 30 of 30 and 19 of 20, CI).
 
-Its layout, run C8, is not finished. A clean-checkout `make signoff` of
-commit 0095ab4 routed the tile with no violation after 16 passes, and then
-stopped in the flow's ECO stage, whose route after splitting two clock
-leaves left 83 violations. With the net that had stopped the router freed
-before the route (ECO_FREE_NETS, commit 9ac6cce), the stage's first round
-routed clean and brought every clock pin under the slew limit, but left a
-hold miss of 12.91 ps at FF on 11 endpoints, and its second round's route
-was killed for want of memory at 46.9 GB (runs/C8.rst). No final database,
-GDS, hand-off view or sign-off run of the mended RTL exists, and `make
-signoff` fails at that stage. The targets below that are not measured in
-run C8 are run C7's, of the RTL before the mends.
+Run C8 was a clean-checkout `make signoff` of commit 0095ab4 through
+detailed routing (no violation after 16 passes); its ECO stage and
+everything after it ran on that routed database from commit 95f30db, with
+the stages before it held by their stamps (runs/C8.rst). On its final
+database the whole sign-off run, `make signoff SIGNOFF_ARGS=--record`,
+ended with SIGNOFF PASS (27 checks passed), and `signoff run --release`
+ended with SIGNOFF PASS (29 checks passed, lock and record included). The clock
+report at both corners, the scan flush and the four-state simulation
+passed, and every hand-off view built and passed its read-back check.
 
 **Release 1.0** was declared with the figures of run C7, from the flow of
 commit 2ee42b0. On run C7's final database the whole sign-off run ended
@@ -68,21 +66,23 @@ tree, global routing, detailed routing, an ECO stage, the final report and
 GDS (`make flow-final`), and `make signoff` runs the whole sign-off and the
 own checks on its result. The ECO stage splits the clock leaves over the
 typical corner's slew limit by a copy of each leaf driver in parallel,
-routes the changed nets again, and repairs timing in a second round where
-the split leaves a miss (runs/C7.rst).
+moves the clock tree's larger dummy loads under strap pairs, routes the
+changed nets again, and repairs timing in a second round where the split
+leaves a miss (runs/C7.rst, runs/C8.rst). Each of its routes runs in an
+OpenROAD session of its own, since the router's first pass over the whole
+die takes about 40 GB here, and a route that the router stops on a pin
+without access point (DRT-1231) starts again from the edited database with
+that pin's net freed.
 
-`signoff/pending` is empty. It lists no row for the mended RTL's layout,
-because no sign-off run of it exists to list against.
+`signoff/pending` is empty.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured result and the run that measured it. Run C8's figures come from
-the flow of commit 0095ab4 on the mended RTL, up to detailed routing, with
-the flow's own extraction. Run C7's come from the flow at commit 2ee42b0
-(run C6's database up to detailed routing, from commit 0a7d2b7) on the RTL
-before the mends, C6's from commit 0a7d2b7, C5's from commit d6705d4, C4's
-from commit cb079a9, C3's from commit 2820af5. Runs are described under
+sign-off and the clock report on the final database of the mended RTL
+(flow of commit 0095ab4 to detailed routing, and of commit 95f30db from the
+ECO stage on). C3's come from commit 2820af5. Runs are described under
 `runs/`. Figures from before detailed routing rest on estimated parasitics.
 Figures that end at a RAM pin rest on the RAMs' typical-only Liberty and
 are estimates.
@@ -91,26 +91,26 @@ are estimates.
 |---|---|---|---|
 | Throughput | 32 bytes per core cycle | 32.0 | bench `workload`, C3 and CI |
 | Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass; 98.8% lines, 96.7% branches; 100% and 95% of mutants | CI of commit 1e2adee |
-| Gate-level simulation, equivalence | pass on the final netlist | gatesim, equiv and rtl pass | C7 |
-| Placed instances | about 50,000 (estimate), corrected to the RTL's 130,413 synthesized cells (specification, section 3.4) | 130,413 synthesized (C8); C7's final database of the RTL before the mends: 130,983 standard cells and 16 RAMs | C8, C7 |
-| Utilization | 56% starting figure | 57.8% as defined at the floorplan in the frozen outline (C8); the outline was frozen from run C2's netlist at 55.9%, and at 56% the mended netlist would need a die of 219.024 x 181.980 um, over the locked outline | C8 |
-| Outline | at most 38,764 um2, 1.2:1 | 215.568 x 179.820 um (1.199:1), 38,763.4 um2 | C2 to C8 |
-| Insertion delay (SS) | at most 350 ps on core_clk and fab_clk | core_clk mean 309.2 ps, fab_clk 182.0 ps (FF: 202.2, 123.9) | C7 |
-| core_clk skew among unscheduled registers | under 80 ps | 48.9 ps at SS, 44.9 ps at FF | C7 |
-| Scheduled offsets | RAM clock pins and token-loop registers, each within 120 ps and listed | 51 pins, -12.5 to +21.2 ps at SS, -17.5 to +17.8 ps at FF (doc/skew_table.rst) | C7 |
-| Hold buffers | under 10% of standard-cell area | 3.17% (8,086 buffers) | C7 |
-| SLVT share | at most 35% of cells | 22.1% | C7 |
-| Global routing | no overflow, signal on M1 to M7 | no overflow, 1,049,714 um (C7: 999,583 um) | C8 |
-| Detailed routing | no violation | C8: none after 16 passes, 807,868 um; ECO stage 83 after its first run's route, none after its second run's first round, second round killed for memory (missed); C7: none after eight passes and after each ECO round, 764,720 um | C8, C7 |
-| LVS | clean | lvs passes (ASAP7 has no LVS deck; sign-off traces metal to pins) | C7 |
-| Setup and hold in both modes, routed | no violation | C8 before its ECO stage, flow's extraction, RAM checks derated: func setup +21.1 ps (SS), func hold +4.9 ps (FF, estimate); C7 signed off without the RAM check derate: func setup +8.5 ps (SS), func hold +5.0 ps (FF, at a write-data pin of record RAM slice 1, estimate), shift hold +27.8 ps (SS) and +5.0 ps (FF), shift setup +868 ps | C8, C7 |
-| Slew | at most 320 ps (Liberty) | electrical passes; every port buffered | C7 |
-| Clock-pin slew (TT) | at most 60 ps (sign-off's ASAP7 bar) | C7 passes, worst pin 48.5 ps; C8 before its ECO stage 84.4 ps, 15 pins over the stage's 55 ps aim, which the stage splits | C7, C8 |
-| Port skew (sign-off's bar, 5% of the period) | fab_clk at most 45.45 ps | 29.7 ps (C6: 47.8 ps on 2 of 1,030 port registers) | C7 |
-| Constrained | every path between clocks bounded | passes, with the lockup latches' bound | C7 |
-| DRC | clean | no marker in the judged rules, on the 80 of 396 windows that sign-off samples on ASAP7; the router's own rules cover the whole tile (integration notes, section 9) | C7 |
-| IR drop | 1% per rail (the tile's share) | 0.85% VDD (5.33 mV), 0.76% VSS (4.78 mV) | C7 |
-| Power | -- | 189.8 mW on the workload at TT, clock 23.0 mW | C7 |
+| Gate-level simulation, equivalence | pass on the final netlist | gatesim, equiv and rtl pass | C8 |
+| Placed instances | about 50,000 (estimate), corrected to the RTL's 130,413 synthesized cells (specification, section 3.4) | 130,413 synthesized; 136,754 standard cells and 16 RAMs in the final database | C8 |
+| Utilization | 56% starting figure | 57.8% as defined at the floorplan in the frozen outline, 60.5% of the core less the RAMs and halos in the final database; the outline was frozen from run C2's netlist at 55.9%, and at 56% the mended netlist would need a die of 219.024 x 181.980 um, over the locked outline | C8 |
+| Outline | at most 38,764 um2, 1.2:1 | 215.568 x 179.820 um (1.199:1), 38,763.4 um2 | C8 |
+| Insertion delay (SS) | at most 350 ps on core_clk and fab_clk | core_clk mean 314.1 ps, fab_clk 177.3 ps (FF: 206.0, 119.0) | C8 |
+| core_clk skew among unscheduled registers | under 80 ps | 67.3 ps at SS, 50.6 ps at FF | C8 |
+| Scheduled offsets | RAM clock pins and token-loop registers, each within 120 ps and listed | 51 pins, -15.3 to +21.5 ps at SS, -19.6 to +23.0 ps at FF (doc/skew_table.rst) | C8 |
+| Hold buffers | under 10% of standard-cell area | 3.43% (9,046 buffers) | C8 |
+| SLVT share | at most 35% of cells | 21.8% | C8 |
+| Global routing | no overflow, signal on M1 to M7 | no overflow, 1,049,714 um | C8 |
+| Detailed routing | no violation | none after 16 passes (807,868 um), and none after each of the ECO stage's routes in its fifth run; the stage's first run ended with 83 (runs/C8.rst) | C8 |
+| LVS | clean | lvs passes (ASAP7 has no LVS deck; sign-off traces metal to pins) | C8 |
+| Setup and hold in both modes, routed | no violation | sign-off, RAM checks derated by 10%: func setup +25.9 ps (SS), func hold +2.6 ps (FF, at write-data pin wdata_in[44] of record RAM slice 2, estimate), func hold +18.3 ps (SS); shift hold +29.6 ps (SS) and +2.6 ps (FF, the same RAM pin, estimate), shift setup +868 ps | C8 |
+| Slew | at most 320 ps (Liberty) | electrical passes; every port buffered | C8 |
+| Clock-pin slew (TT) | at most 60 ps (sign-off's ASAP7 bar) | passes; worst pin 51.7 ps in the ECO stage's own extraction | C8 |
+| Port skew (sign-off's bar, 5% of the period) | fab_clk at most 45.45 ps | the clocks check passes; its figure was not read out of the report | C8 |
+| Constrained | every path between clocks bounded | passes, with the lockup latches' bound | C8 |
+| DRC | clean | no marker in the judged rules, on the 80 of 396 windows that sign-off samples on ASAP7; the router's own rules cover the whole tile (integration notes, section 9) | C8 |
+| IR drop | 1% per rail (the tile's share) | 0.97% VDD (6.13 mV, at the supply pin of deskew RAM 7, estimate), 0.69% VSS (4.34 mV) | C8 |
+| Power | -- | 190.3 mW on the workload at TT (estimate: RAM power is their stated figure) | C8 |
 
 CLOSES_PER_WINDOW is 2, as planned. Synthesis of the RTL gives 130,413
 cells, two and a half times the requirements' early estimate of 50,000
@@ -143,10 +143,24 @@ The following weaknesses are known and open.
   beyond that, counts are lost (interface specification, section 11.4).
   Release 1.1, which counts every event, is not part of this layout
   (status above).
-- Func hold at FF is met by 5.0 ps (an estimate, at a RAM pin) and func
-  setup at SS by 8.5 ps in run C7, the tile's timing alone. Flat timing of the four copies in the top
-  was not run; it is the top's check, and the worst hold endpoint is a
-  write-data pin of record RAM slice 1.
+- Func and shift hold at FF are met by 2.6 ps in run C8 (an estimate, at
+  write-data pin wdata_in[44] of record RAM slice 2, whose 50 ps hold check
+  carries the 10% derate), and func setup at SS by 25.9 ps, the tile's
+  timing alone. The ECO stage's repair aims at 5 ps of hold and ended at
+  +2.61 ps by its own extraction. Flat timing of the four copies in the top
+  was not run; it is the top's check.
+- The static drop on VDD is 0.97% of the 1% share in run C8, at the supply
+  pin of deskew RAM 7, where the current is the RAM's stated power; the
+  figure is an estimate and has 0.17 mV of margin.
+- Three of the clock tree's dummy loads (clkload77, clkload79, clkload86
+  in run C8) found no free strap pair within four rows and stay off one.
+  The flow moves the dummy loads only in the ECO stage, after routing, so
+  their 143 displaced neighbours and 578 nets were routed again there; the
+  clock tree stage leaves them where the tree builder puts them.
+- The ECO stage's routes stopped on DRT-1231 at three pins that no edit
+  touched (two scan-enable pins and a descrambler gate in run C8); each
+  costs about 15 minutes before the route starts again without that net.
+  ECO_FREE_NETS names the nets met so far.
 - Global placement pads every cell by one site on each side. It cut the
   router's pin access from 9.8 minutes to 14 s, but not its first pass
   (18,228 violations in C4 and 35,954 in C5, against C3's 18,590), which
@@ -159,14 +173,13 @@ The following weaknesses are known and open.
   delay, because at zero delay Icarus let a register take its neighbour's
   new value behind a deeper clock branch. The simulation therefore does not
   show whether the lockup latches are needed; shift-mode timing does.
-- Run time. Run C8's clean-checkout `make signoff` took 8,279 s at 8 jobs to
-  the failure in the ECO stage: synthesis 328 s, floorplan 130, global
-  placement 543, detailed placement 214, clock tree 434, global routing
-  1,043, detailed routing 2,931 (16 passes), and the ECO stage about 2,650
-  (runs/C8.rst). Used memory peaked at 47,481 MB of the machine's 48,330
-  during the ECO stage's detailed route, which passes over the whole die,
-  and the second run of the stage, 2,715 s, was killed for memory in its
-  second round's route at 12 threads.
+- Run time. Run C8's stages at 8 jobs took: synthesis 328 s, floorplan
+  130, global placement 543, detailed placement 214, clock tree 434, global
+  routing 1,043, detailed routing 2,931 (16 passes), the ECO stage 5,553
+  (with one stopped route), final 459, the views about 10 minutes and
+  `signoff run` 1,790 s, about 3.9 h in all (runs/C8.rst). Used memory
+  peaked at 44.9 GB of the machine's 48.3 during the ECO stage's routes,
+  each of which passes over the whole die in a session of its own.
   A clean-checkout run of release 1.0 with its ECO stage took 2 h 1 min on a
   fast day and about 7 h 35 min on a slow one (runs E6 and C7).
 - A lane's lock reaches the alignment three core cycles late, when it is
@@ -239,7 +252,7 @@ global placement on 8 cores, while the model tests, the function checks of
 `signoff run`, the four-state simulation and the bad cases run on the other
 7. In the second, the flow's own checks of the placed database run beside
 `signoff run --early`. A clean clone of commit 38c7c4e with an empty HOME
-took 1,432 s (24 minutes, against an aim of 20). The function part took
+took 1,432 s (24 minutes, against an aim of 20; the CI of commit 1d8f094 took 1,667 s beside a sign-off run). The function part took
 6 minutes and is hidden behind the flow: synthesis (359 s, most of it ABC
 mapping of the flat netlist), the floorplan and global placement (724 s),
 and the early check (292 s, most of it the audit of the shift-mode
