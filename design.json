@@ -23,7 +23,7 @@
     "rtl/word_packer.sv",
     "rtl/lane_front_end.sv",
     "rtl/lane_merge.sv",
-    "rtl/count_spread.sv",
+    "rtl/count_register.sv",
     "rtl/record_builder.sv",
     "rtl/record_fifo_handshake.sv",
     "rtl/record_ram.sv",

@@ -7,10 +7,16 @@ import math
 from collections import deque
 
 CLOSES_PER_WINDOW = 2
-ID_VALUE = 0x50525410 | CLOSES_PER_WINDOW
+RELEASE = 2
+ID_VALUE = 0x50525400 | (RELEASE << 4) | CLOSES_PER_WINDOW
 
 IDLE_TIMEOUT = 256
 DESKEW_DEPTH = 63
+
+# Latest core cycle, after its last row at the pins, at which a window's
+# events reach their counters. Counts are exact once the link has been idle
+# for 256 core cycles, and nothing tighter is specified.
+COUNT_LATENCY = 256
 
 # Record FIFO. The specification states no latency from a window to its
 # FIFO write, nor how soon the FIFO re-opens, so the model takes generous
@@ -911,25 +917,48 @@ class Result:
         self.aligned = False
         self.segments = []
 
+    # An event in the cycle of a CLEAR is cleared with the count, and one in
+    # the cycle of a snapshot is left to the next read.
+    def last_clear(self, at=None):
+        return max([c for c in self.clears if at is None or c <= at], default=-1)
+
     def counter(self, name, at=None):
-        start = max([c for c in self.clears if at is None or c <= at], default=-1)
+        start = self.last_clear(at)
         count = sum(1 for c in self.counter_events[name]
-                    if c >= start and (at is None or c < at))
+                    if c > start and (at is None or c < at))
         return min(count, (1 << COUNTER_BITS[name]) - 1)
 
     def counter_bounds(self, name, at=None):
         """Lowest and highest value that the counter can hold."""
-        start = max([c for c in self.clears if at is None or c <= at], default=-1)
+        start = self.last_clear(at)
         extra = sum(1 for c in self.uncertain_events[name]
-                    if c >= start and (at is None or c < at))
+                    if c > start and (at is None or c < at))
         low = self.counter(name, at)
         return low, min(low + extra, (1 << COUNTER_BITS[name]) - 1)
 
+    def counter_range(self, name, read, clear=None):
+        """Lowest and highest value of a read taken while the link is busy.
+
+        read:  (first, last) core cycles within which the snapshot is taken.
+        clear: (first, last) core cycles within which the last CLEAR took
+               effect; by default the last CLEAR before the read, at its own
+               cycle. An event reaches its counter between its window's last
+               row at the pins and COUNT_LATENCY cycles later."""
+        first, last = read
+        if clear is None:
+            clear = (self.last_clear(first),) * 2
+        largest = (1 << COUNTER_BITS[name]) - 1
+        events = self.counter_events[name]
+        low = sum(1 for c in events if c > clear[1] and c + COUNT_LATENCY < first)
+        high = sum(1 for c in events + self.uncertain_events[name]
+                   if c + COUNT_LATENCY > clear[0] and c < last)
+        return min(low, largest), min(high, largest)
+
     def lane_register(self, lane, at=None):
-        start = max([c for c in self.clears if at is None or c <= at], default=-1)
+        start = self.last_clear(at)
         counters = self.lanes[lane]
-        errors = sum(1 for c in counters.errors if c >= start and (at is None or c < at))
-        slips = sum(1 for c in counters.slips if c >= start and (at is None or c < at))
+        errors = sum(1 for c in counters.errors if c > start and (at is None or c < at))
+        slips = sum(1 for c in counters.slips if c > start and (at is None or c < at))
         return min(errors, 0xFFFF) | (min(slips, 0xFF) << 16) | (int(counters.locked) << 24)
 
     def status(self):

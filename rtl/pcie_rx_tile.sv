@@ -284,13 +284,13 @@ module pcie_rx_tile
   // Framing, checks and records
   // ==========================================================================
 
-  logic [1:0]   tlp_close_inc;
-  logic [1:0]   dllp_close_inc;
-  logic [1:0]   lcrc_error_inc;
-  logic [1:0]   ecrc_error_inc;
-  logic [1:0]   dllp_crc_error_inc;
-  logic [1:0]   nullified_inc;
-  logic [1:0]   framing_error_inc;
+  logic [5:0]   tlp_close_inc;
+  logic [5:0]   dllp_close_inc;
+  logic [5:0]   lcrc_error_inc;
+  logic [5:0]   ecrc_error_inc;
+  logic [5:0]   dllp_crc_error_inc;
+  logic [5:0]   nullified_inc;
+  logic [5:0]   framing_error_inc;
   logic         close_overflow;
   logic         fifo_drop;
   logic         rec_wr_valid;

@@ -37,13 +37,13 @@ module record_builder
   output logic [511:0] rec_wr_data,
   input  logic         rec_wr_ready,
 
-  output logic [1:0]   tlp_close_inc,
-  output logic [1:0]   dllp_close_inc,
-  output logic [1:0]   lcrc_error_inc,
-  output logic [1:0]   ecrc_error_inc,
-  output logic [1:0]   dllp_crc_error_inc,
-  output logic [1:0]   nullified_inc,
-  output logic [1:0]   framing_error_inc,
+  output logic [5:0]   tlp_close_inc,
+  output logic [5:0]   dllp_close_inc,
+  output logic [5:0]   lcrc_error_inc,
+  output logic [5:0]   ecrc_error_inc,
+  output logic [5:0]   dllp_crc_error_inc,
+  output logic [5:0]   nullified_inc,
+  output logic [5:0]   framing_error_inc,
   output logic         close_overflow,
   output logic         fifo_drop
 );
@@ -276,12 +276,12 @@ module record_builder
   assign count_nullified = build_valid ? count_ones(build_close_nullified) : 6'd0;
   assign count_framing   = build_valid ? build_errors                      : 6'd0;
 
-  count_spread u_tlp_count       (.clk(clk), .rst(rst), .add(count_tlp),       .step(tlp_close_inc));
-  count_spread u_dllp_count      (.clk(clk), .rst(rst), .add(count_dllp),      .step(dllp_close_inc));
-  count_spread u_lcrc_count      (.clk(clk), .rst(rst), .add(count_lcrc),      .step(lcrc_error_inc));
-  count_spread u_ecrc_count      (.clk(clk), .rst(rst), .add(count_ecrc),      .step(ecrc_error_inc));
-  count_spread u_dllp_crc_count  (.clk(clk), .rst(rst), .add(count_dllp_crc),  .step(dllp_crc_error_inc));
-  count_spread u_nullified_count (.clk(clk), .rst(rst), .add(count_nullified), .step(nullified_inc));
-  count_spread u_framing_count   (.clk(clk), .rst(rst), .add(count_framing),   .step(framing_error_inc));
+  count_register u_tlp_count       (.clk(clk), .rst(rst), .add(count_tlp),       .step(tlp_close_inc));
+  count_register u_dllp_count      (.clk(clk), .rst(rst), .add(count_dllp),      .step(dllp_close_inc));
+  count_register u_lcrc_count      (.clk(clk), .rst(rst), .add(count_lcrc),      .step(lcrc_error_inc));
+  count_register u_ecrc_count      (.clk(clk), .rst(rst), .add(count_ecrc),      .step(ecrc_error_inc));
+  count_register u_dllp_crc_count  (.clk(clk), .rst(rst), .add(count_dllp_crc),  .step(dllp_crc_error_inc));
+  count_register u_nullified_count (.clk(clk), .rst(rst), .add(count_nullified), .step(nullified_inc));
+  count_register u_framing_count   (.clk(clk), .rst(rst), .add(count_framing),   .step(framing_error_inc));
 
 endmodule

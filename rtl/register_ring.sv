@@ -29,13 +29,13 @@ module register_ring #(
   input  logic        deskew_error,
   input  logic        close_overflow,
   input  logic        fifo_drop,
-  input  logic [1:0]  tlp_close_inc,
-  input  logic [1:0]  dllp_close_inc,
-  input  logic [1:0]  lcrc_error_inc,
-  input  logic [1:0]  ecrc_error_inc,
-  input  logic [1:0]  dllp_crc_error_inc,
-  input  logic [1:0]  nullified_inc,
-  input  logic [1:0]  framing_error_inc
+  input  logic [5:0]  tlp_close_inc,
+  input  logic [5:0]  dllp_close_inc,
+  input  logic [5:0]  lcrc_error_inc,
+  input  logic [5:0]  ecrc_error_inc,
+  input  logic [5:0]  dllp_crc_error_inc,
+  input  logic [5:0]  nullified_inc,
+  input  logic [5:0]  framing_error_inc
 );
 
   // Handshake operations
@@ -54,7 +54,7 @@ module register_ring #(
   localparam logic [5:0] WORD_CLEAR   = 6'd2;
 
   localparam logic [6:0]  CONTROL_RESET = 7'h30;
-  localparam logic [31:0] ID_VALUE      = {24'h505254, 4'h1, 4'(CLOSES_PER_WINDOW)};
+  localparam logic [31:0] ID_VALUE      = {24'h505254, 4'h2, 4'(CLOSES_PER_WINDOW)};
 
   // Node states
   localparam logic [1:0] NODE_RECEIVE = 2'd0;
@@ -341,13 +341,13 @@ module register_ring #(
   );
 
   // Increment registers
-  logic [1:0]  tlp_step;
-  logic [1:0]  dllp_step;
-  logic [1:0]  lcrc_step;
-  logic [1:0]  ecrc_step;
-  logic [1:0]  dllp_crc_step;
-  logic [1:0]  nullified_step;
-  logic [1:0]  framing_step;
+  logic [5:0]  tlp_step;
+  logic [5:0]  dllp_step;
+  logic [5:0]  lcrc_step;
+  logic [5:0]  ecrc_step;
+  logic [5:0]  dllp_crc_step;
+  logic [5:0]  nullified_step;
+  logic [5:0]  framing_step;
   logic        overflow_step;
   logic        drop_step;
   logic        deskew_step;
@@ -356,13 +356,13 @@ module register_ring #(
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      tlp_step        <= 2'd0;
-      dllp_step       <= 2'd0;
-      lcrc_step       <= 2'd0;
-      ecrc_step       <= 2'd0;
-      dllp_crc_step   <= 2'd0;
-      nullified_step  <= 2'd0;
-      framing_step    <= 2'd0;
+      tlp_step        <= 6'd0;
+      dllp_step       <= 6'd0;
+      lcrc_step       <= 6'd0;
+      ecrc_step       <= 6'd0;
+      dllp_crc_step   <= 6'd0;
+      nullified_step  <= 6'd0;
+      framing_step    <= 6'd0;
       overflow_step   <= 1'b0;
       drop_step       <= 1'b0;
       deskew_step     <= 1'b0;
@@ -399,31 +399,31 @@ module register_ring #(
   logic [15:0] lane_errors [8];
   logic [7:0]  lane_slips [8];
 
-  saturating_counter #(.WIDTH(32), .STEP_WIDTH(2)) u_tlp_count (
+  saturating_counter #(.WIDTH(32), .STEP_WIDTH(6)) u_tlp_count (
     .clk (core_clk), .rst (core_rst), .clear (clear_counters), .step (tlp_step), .count (tlp_count)
   );
 
-  saturating_counter #(.WIDTH(32), .STEP_WIDTH(2)) u_dllp_count (
+  saturating_counter #(.WIDTH(32), .STEP_WIDTH(6)) u_dllp_count (
     .clk (core_clk), .rst (core_rst), .clear (clear_counters), .step (dllp_step), .count (dllp_count)
   );
 
-  saturating_counter #(.WIDTH(16), .STEP_WIDTH(2)) u_lcrc_errors (
+  saturating_counter #(.WIDTH(16), .STEP_WIDTH(6)) u_lcrc_errors (
     .clk (core_clk), .rst (core_rst), .clear (clear_counters), .step (lcrc_step), .count (lcrc_errors)
   );
 
-  saturating_counter #(.WIDTH(16), .STEP_WIDTH(2)) u_ecrc_errors (
+  saturating_counter #(.WIDTH(16), .STEP_WIDTH(6)) u_ecrc_errors (
     .clk (core_clk), .rst (core_rst), .clear (clear_counters), .step (ecrc_step), .count (ecrc_errors)
   );
 
-  saturating_counter #(.WIDTH(16), .STEP_WIDTH(2)) u_dllp_crc_errors (
+  saturating_counter #(.WIDTH(16), .STEP_WIDTH(6)) u_dllp_crc_errors (
     .clk (core_clk), .rst (core_rst), .clear (clear_counters), .step (dllp_crc_step), .count (dllp_crc_errors)
   );
 
-  saturating_counter #(.WIDTH(16), .STEP_WIDTH(2)) u_nullified (
+  saturating_counter #(.WIDTH(16), .STEP_WIDTH(6)) u_nullified (
     .clk (core_clk), .rst (core_rst), .clear (clear_counters), .step (nullified_step), .count (nullified_count)
   );
 
-  saturating_counter #(.WIDTH(16), .STEP_WIDTH(2)) u_framing_errors (
+  saturating_counter #(.WIDTH(16), .STEP_WIDTH(6)) u_framing_errors (
     .clk (core_clk), .rst (core_rst), .clear (clear_counters), .step (framing_step), .count (framing_errors)
   );
 

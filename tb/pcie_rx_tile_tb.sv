@@ -8,9 +8,9 @@ module pcie_rx_tile_tb;
   timeunit 1ps;
   timeprecision 1ps;
 
-  localparam int PHY_LINES_MAX    = 16384;
+  localparam int PHY_LINES_MAX    = 65536;
   localparam int SCRIPT_STEPS_MAX = 1024;
-  localparam int RECORDS_MAX      = 16384;
+  localparam int RECORDS_MAX      = 32768;
 
   localparam int STAMP_SPAN       = 64;
   localparam int WATCHDOG_CYCLES  = 5000;
@@ -20,7 +20,7 @@ module pcie_rx_tile_tb;
   localparam int RAW_QUIET_CYCLES = 100;
   localparam int END_DRAIN_CYCLES = 100;
   localparam int MEASURE_DRAIN    = 1000;
-  localparam int ERRORS_MAX       = 10;
+  localparam int ERRORS_MAX       = 20;
 
   localparam logic [63:0] TIMEBASE_START = 64'h0000_0001_0000_0000;
 
@@ -38,6 +38,7 @@ module pcie_rx_tile_tb;
   localparam logic [7:0] OP_RING_PASS     = 8'h0C;
   localparam logic [7:0] OP_RING_TRAILING = 8'h0D;
   localparam logic [7:0] OP_RING_OVERLAP  = 8'h0E;
+  localparam logic [7:0] OP_RING_RANGE    = 8'h0F;
   localparam logic [7:0] OP_END           = 8'hFF;
 
   localparam int DOMAIN_CORE = 1;
@@ -659,6 +660,7 @@ module pcie_rx_tile_tb;
   int          frame_length      = 0;
   int          frame_edge        = 0;
   int          last_request_edge = 0;
+  logic [31:0] ring_value        = '0;
 
   always @(ring_sample) begin
     if (checking && !run_finished) begin
@@ -752,6 +754,7 @@ module pcie_rx_tile_tb;
     response_ready = 1'b0;
 
     value = response_bytes[55:24];
+    ring_value = value;
     if (response_length != 7)
       fail($sformatf("%s: response of %0d bytes", what, response_length));
     if (response_edge - last_request_edge > RING_LATENCY_MAX)
@@ -822,6 +825,15 @@ module pcie_rx_tile_tb;
     repeat (RAW_QUIET_CYCLES) @(ring_tick);
   endtask
 
+  // A count whose snapshot cycle is known only within bounds
+  task automatic ring_read_range(logic [7:0] address, logic [31:0] low, logic [31:0] high);
+    int errors_before;
+    errors_before = error_count;
+    ring_access(1'b0, address, low, '0, 2'b00);
+    if (error_count == errors_before && (ring_value < low || ring_value > high))
+      fail($sformatf("ring read of %h: read %0d, expected %0d to %0d", address, ring_value, low, high));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Case files
   // ---------------------------------------------------------------------------
@@ -838,10 +850,14 @@ module pcie_rx_tile_tb;
 
   // Every data line is checked before $readmemh, so that a malformed or
   // short file fails the run instead of leaving part of an array unset.
-  task automatic count_lines(string path, int digits, int limit, output int count);
+  // Where addresses are allowed, an @ line skips ahead to that index, and
+  // the count is the index after the last data line.
+  task automatic count_lines(string path, int digits, int limit, output int count,
+                             input bit addresses = 1'b0);
     int    file;
     int    line_number;
     int    last;
+    int    skip_to;
     string line;
     count = -1;
     file  = $fopen(path, "r");
@@ -861,6 +877,16 @@ module pcie_rx_tile_tb;
         continue;
       if (line.len() >= 2 && line.substr(0, 1) == "//")
         continue;
+      if (addresses && line.len() >= 2 && line[0] == "@") begin
+        skip_to = line.substr(1, line.len() - 1).atohex();
+        if (line.len() > 9 || !is_hex(line.substr(1, line.len() - 1)) || skip_to < count) begin
+          $fclose(file);
+          fail_now($sformatf("%s line %0d is not an address at or after %0h: %s", path, line_number, count, line));
+          return;
+        end
+        count = skip_to;
+        continue;
+      end
       if (line.len() != digits || !is_hex(line)) begin
         $fclose(file);
         fail_now($sformatf("%s line %0d is not %0d hex digits: %s", path, line_number, digits, line));
@@ -873,12 +899,25 @@ module pcie_rx_tile_tb;
       fail_now($sformatf("%s holds %0d lines, more than %0d", path, count, limit));
   endtask
 
+  // Cases are read from the tree that holds this file, so that a patched
+  // copy of the bench finds its own cases and not those of the project root.
+  function automatic string cases_folder();
+    string bench_file;
+    string tail;
+    bench_file = `__FILE__;
+    tail       = "tb/pcie_rx_tile_tb.sv";
+    if (bench_file.len() > tail.len() &&
+        bench_file.substr(bench_file.len() - tail.len(), bench_file.len() - 1) == tail)
+      return {bench_file.substr(0, bench_file.len() - tail.len() - 1), "tests/cases/"};
+    return "tests/cases/";
+  endfunction
+
   task automatic load_case();
     string folder;
     int    info_count;
-    folder = {"tests/cases/", test_name, "/"};
+    folder = {cases_folder(), test_name, "/"};
 
-    count_lines({folder, "phy.hex"}, 70, PHY_LINES_MAX, phy_count);
+    count_lines({folder, "phy.hex"}, 70, PHY_LINES_MAX, phy_count, 1'b1);
     if (run_finished) return;
     count_lines({folder, "script.hex"}, 32, SCRIPT_STEPS_MAX, step_count);
     if (run_finished) return;
@@ -892,6 +931,8 @@ module pcie_rx_tile_tb;
       fail_now("script.hex holds no step");
     if (run_finished) return;
 
+    for (int i = 0; i < phy_count; i++)
+      phy_lines[i] = '0;
     if (phy_count > 0)
       $readmemh({folder, "phy.hex"}, phy_lines, 0, phy_count - 1);
     $readmemh({folder, "script.hex"}, script, 0, step_count - 1);
@@ -1089,6 +1130,7 @@ module pcie_rx_tile_tb;
       OP_RING_TRAILING: ring_access(1'b0, address, data, count, extra[1:0], int'(extra[15:8]));
       OP_RING_OVERLAP:  ring_access(1'b0, address, data, count, extra[1:0], 0, extra[15:8] == 8'd0,
                                     extra[15:8] != 8'd0);
+      OP_RING_RANGE:    ring_read_range(address, data, count);
       OP_END:           end_run();
 
       default: fail_now($sformatf("script step %0d has unknown opcode %h", step_index, opcode));

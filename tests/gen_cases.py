@@ -17,6 +17,9 @@
 #   * no window is ready near the release of a fab reset or the end of a
 #     rec_ready hold (the model refuses them)
 #   * a run ends at least 600 cycles after its last PHY word
+#   * a count read while the link is busy, or after a CLEAR sent while it was
+#     busy, is compared with bounds: a ring access acts 60 to 750 cycles after
+#     its step, and an event reaches its counter within 256 cycles of its row
 
 import argparse
 import itertools
@@ -51,12 +54,19 @@ RESET_ACCESS = 0x0B
 RING_PASS = 0x0C
 RING_TRAILING = 0x0D
 RING_OVERLAP = 0x0E
+RING_RANGE = 0x0F
 END = 0xFF
+
+RING_OPCODES = (RING_WRITE, RING_READ, RING_FRAME_RAW, RING_PASS, RING_TRAILING, RING_OVERLAP,
+                RING_RANGE)
 
 ADDRESS_ID = 0x00
 ADDRESS_CONTROL = 0x04
 ADDRESS_CLEAR = 0x08
 ADDRESS_STATUS = 0x0C
+
+# ID without the release field, for runs that read ID for another purpose
+ID_MASK_RELEASE = 0xFFFFFF0F
 
 STATUS_DONE = 0
 STATUS_CORE_RESET = 1
@@ -68,6 +78,18 @@ HOLD_GAP = 600
 CONTROL_SETTLE = 1200
 TAIL = 600
 HELD_COM_PAUSE = 150
+
+# Idle PHY lines are written as an address skip from this many on, in the
+# runs that allow it
+IDLE_SKIP = 64
+
+# A ring access acts in the core domain once its seventh byte is in, no
+# earlier than 60 core cycles after its step, and before its response
+# starts, at most 65 ring cycles after that byte. It is over 800 core
+# cycles after its step at the latest.
+RING_ACTS_FIRST = 60
+RING_ACTS_LAST = 750
+RING_ACCESS = 800
 
 
 # -----------------------------------------------------------------------------
@@ -85,6 +107,7 @@ class Case:
         self.group_one = []
         self.result = None
         self.end_cycle = None
+        self.skip_idle = False
 
     # Script steps
     def step(self, cycle, opcode, address=0, data=0, mask=0, status=0):
@@ -146,6 +169,17 @@ class Case:
         shift = (low ^ high).bit_length()
         self.read(cycle, address, low, mask=~((1 << shift) - 1))
 
+    def read_range(self, cycle, address, low, high):
+        """Read a count known to lie from low to high."""
+        self.step(cycle, RING_RANGE, address, low, high)
+
+    def ring_free(self):
+        """Cycle by which every ring step so far is over, at the longest access."""
+        free = 0
+        for cycle, opcode, *_ in self.steps:
+            free = max(free, cycle) + (RING_ACCESS if opcode in RING_OPCODES else 0)
+        return free
+
     def read_counters(self, cycle, spacing=150, skip=()):
         for name in model.COUNTER_NAMES:
             if name in skip:
@@ -169,7 +203,16 @@ class Case:
         lines = self.phy.lines()
         with open(folder / "phy.hex", "w") as handle:
             handle.write(banner + "\n")
-            for valid, sync, data in lines:
+            idle = 0
+            for cycle, (valid, sync, data) in enumerate(lines):
+                if self.skip_idle and not (valid or sync or data):
+                    idle += 1
+                    continue
+                if idle >= IDLE_SKIP:
+                    handle.write(f"@{cycle:x}\n")
+                else:
+                    handle.write(f"{0:070x}\n" * idle)
+                idle = 0
                 handle.write(f"{valid:02x}{sync:04x}{data:064x}\n")
         with open(folder / "script.hex", "w") as handle:
             handle.write(banner + "\n")
@@ -1512,7 +1555,7 @@ def case_resets():
     case.step(ring_reset, RING_RESET, mask=5)
     # data[1:0] names the domain, so the two low bits of ID are not compared.
     case.step(ring_reset, RESET_ACCESS, address=ADDRESS_ID,
-              data=model.ID_VALUE | 3, mask=0xFFFFFFFC)
+              data=model.ID_VALUE | 3, mask=ID_MASK_RELEASE & 0xFFFFFFFC)
     case.decode()
     # The packet cut by the core reset counts as abandoned in the model, in a
     # window that the reset discards anyway.
@@ -1558,14 +1601,20 @@ def case_ring():
     # core takes the held value when it leaves reset.
     case.control(0, enc.control_value(rate, 8))
     reset_at = 900
-    reset_cycles = 3500
+    reset_cycles = 5000
     case.step(reset_at, CORE_RESET, mask=reset_cycles)
     case.events.append((reset_at, "core_reset", reset_cycles))
     case.read(reset_at + 10, 0x10, 0, mask=0, status=STATUS_CORE_RESET)
-    case.read(reset_at + 20, ADDRESS_ID, identity)
+    case.read(reset_at + 20, ADDRESS_ID, identity, mask=ID_MASK_RELEASE)
     case.control(reset_at + 30, enc.control_value(rate, 4), status=STATUS_CORE_RESET)
     case.read(reset_at + 40, ADDRESS_CONTROL, enc.control_value(rate, 4))
     case.read(reset_at + 50, ADDRESS_STATUS, 0, mask=0, status=STATUS_CORE_RESET)
+
+    # CLEAR during the reset. It goes in as a plain write, so that the model
+    # takes no clear from it. The reset is held long enough for all six
+    # accesses at their longest, so each one meets it.
+    case.write(reset_at + 60, ADDRESS_CLEAR, 1, status=STATUS_CORE_RESET)
+    assert case.ring_free() <= reset_at + reset_cycles
 
     link = enc.Link128b130b(4, rate)
     budget = CloseBudget(link)
@@ -1584,9 +1633,18 @@ def case_ring():
     access = 250
     quiet = 1100
     cycle = last + TAIL
-    case.read(cycle, ADDRESS_ID, identity)
+
+    # First core access after the reset. A CLEAR held over from the reset
+    # would act here, so TLP_COUNT must still hold every TLP since the reset.
+    tlp_count = case.result.counter("TLP_COUNT")
+    assert case.result.counter_range("TLP_COUNT", (cycle + RING_ACTS_FIRST,
+                                                   cycle + RING_ACTS_LAST)) == (tlp_count,) * 2
+    case.read(cycle, 0x10, tlp_count)
+    cycle += access
+
+    case.read(cycle, ADDRESS_ID, identity, mask=ID_MASK_RELEASE)
     case.write(cycle + access, ADDRESS_ID, 0x12345678)
-    case.read(cycle + 2 * access, ADDRESS_ID, identity)
+    case.read(cycle + 2 * access, ADDRESS_ID, identity, mask=ID_MASK_RELEASE)
     case.write(cycle + 3 * access, 0x10, 0xFFFFFFFF)
     case.read(cycle + 4 * access, 0x10, case.result.counter("TLP_COUNT"))
     case.read(cycle + 5 * access, ADDRESS_CLEAR, 0)
@@ -1606,11 +1664,11 @@ def case_ring():
 
     # Bytes after the seventh, and a frame sent while the node holds one
     case.step(cycle + 3 * access, RING_TRAILING, address=ADDRESS_ID, data=identity,
-              mask=0xFFFFFFFF, status=3 << 8)
+              mask=ID_MASK_RELEASE, status=3 << 8)
     case.step(cycle + 4 * access, RING_OVERLAP, address=0x10,
               data=case.result.counter("TLP_COUNT"), mask=0xFFFFFFFF)
     case.step(cycle + 4 * access + quiet, RING_OVERLAP, address=ADDRESS_ID, data=identity,
-              mask=0xFFFFFFFF, status=1 << 8)
+              mask=ID_MASK_RELEASE, status=1 << 8)
     cycle += 4 * access + 2 * quiet
     case.read(cycle, 0x14, case.result.counter("DLLP_COUNT"))
     case.read(cycle + access, 0x40, case.result.lane_register(0))
@@ -1700,7 +1758,8 @@ def lock_loss_8b10b(link, steps):
 
 
 def case_framing_8b10b():
-    case = Case("framing_8b10b", "2.5 GT/s x2 framing, CRC, lock loss, then 5 GT/s x8 lock loss")
+    case = Case("framing_8b10b", "2.5 GT/s x2 framing, CRC, lock loss, then 5 GT/s x8 lock loss, "
+                                  "x8 32 GT/s event bursts")
     rng = enc.rng_for(case.name)
     rate = 2.5
     link = enc.Link8b10b(2, rate)
@@ -1851,7 +1910,213 @@ def case_framing_8b10b():
     cycle = case.read_counters(cycle)
     cycle = case.read_lanes(cycle, range(8))
     case.read(cycle, ADDRESS_STATUS, case.result.status())
-    case.end(cycle + 300)
+    counting_bursts(case, expected, framing)
+    return case
+
+
+# -----------------------------------------------------------------------------
+# Run 12, second part: counting bursts
+# -----------------------------------------------------------------------------
+
+# Release 1.0 passed at most three events of a kind a cycle to a counter and
+# held up to 255 back. Its count of events that reach the counter over some
+# core cycles is at most OLD_RATE per cycle, plus what was held at the end.
+OLD_RATE = 3
+OLD_WAITING = 255
+
+EDB = [0xC0] * 4
+A_WINDOWS = 512
+D1_LEAD = 900
+D2_LEAD = 400
+D2_TRAIL = 2000
+B_WINDOWS = 2048
+C_WINDOWS = 7200
+C2_WINDOWS = 64
+
+
+def old_most(cycles):
+    return OLD_RATE * cycles + OLD_WAITING
+
+
+def idle_block(link):
+    link.finish_block()
+    link.idle(link.block_bytes)
+
+
+def rows_of(link):
+    return lane_block_words(link, 0, len(link.lanes[0]))
+
+
+def counting_bursts(case, expected, framing):
+    """x8 32 GT/s bursts of more events of a kind a cycle than release 1.0 took.
+
+    At x8 a row is a window and a block four windows, so each burst starts
+    on a window and its k-th window is at the pins k cycles after its first."""
+    rng = enc.rng_for(case.name + ":counting")
+    rate = 32
+    control = enc.control_value(rate, 8)
+    link = enc.Link128b130b(8, rate)
+    case.skip_idle = True
+    framing_before = case.result.counter("FRAMING_ERRORS")
+    change = case.ring_free() + 100
+    case.events.append((change, "control", control))
+    sections = []
+    reads = []
+
+    # Each section opens and closes on a block of IDL, so that the window
+    # that waits for a successor across the gap holds no event.
+    def section(start, fill):
+        first_block = len(link.lanes[0])
+        first_row = rows_of(link)
+        idle_block(link)
+        bursts = fill()
+        idle_block(link)
+        sections.append((start, first_block, len(link.lanes[0])))
+        return [(start + low - first_row, start + high - first_row) for low, high in bursts], \
+            start + rows_of(link) - first_row
+
+    def edb_burst(windows):
+        assert windows % 4 == 0 and not link.pending
+        low = rows_of(link)
+        link.data(EDB * 8 * windows)
+        return (low, low + windows)
+
+    # Training, ID, and a burst of eight framing errors a window read
+    # exactly once the link is idle
+    def fill_a():
+        training_128b(link, rate)
+        idle_block(link)
+        return [edb_burst(A_WINDOWS)]
+
+    _, end = section(change + CONTROL_SETTLE, fill_a)
+    read_id = end + TAIL
+    read_a = read_id + RING_ACCESS
+    reads.append(("id", read_id))
+    reads.append(("exact", read_a, "FRAMING_ERRORS"))
+
+    # A read whose snapshot meets the burst, then an exact read
+    start = read_a + RING_ACCESS + 200
+    d1_windows = 4 * ((D1_LEAD + RING_ACTS_LAST + 200) // 4)
+    (burst_d1,), end = section(start, lambda: [edb_burst(d1_windows)])
+    snapshot = burst_d1[0] + D1_LEAD
+    read_d1 = end + TAIL
+    reads.append(("range", snapshot, "FRAMING_ERRORS", None))
+    reads.append(("exact", read_d1, "FRAMING_ERRORS"))
+
+    # A CLEAR that meets the burst, then a read bounded by the CLEAR's cycle
+    start = read_d1 + RING_ACCESS + 200
+    d2_windows = 4 * ((D2_LEAD + D2_TRAIL) // 4)
+    (burst_d2,), end = section(start, lambda: [edb_burst(d2_windows)])
+    clear_d2 = burst_d2[0] + D2_LEAD
+    clear_window = (clear_d2 + RING_ACTS_FIRST, clear_d2 + RING_ACTS_LAST)
+    case.events.append((clear_d2, "clear", 1))
+    read_d2 = end + TAIL
+    reads.append(("clear", clear_d2))
+    reads.append(("range", read_d2, "FRAMING_ERRORS", clear_window))
+
+    # Four DLLPs with a bad CRC in every window, each window dropped for its
+    # closes
+    dllps = []
+
+    def fill_b():
+        low = rows_of(link)
+        for _ in range(4 * B_WINDOWS):
+            packet = enc.make_dllp(rng, crc="bad")
+            packet.encoding = "128b130b"
+            link.packet(packet)
+            dllps.append(packet)
+        return [(low, low + B_WINDOWS)]
+
+    start = read_d2 + RING_ACCESS + 200
+    (burst_b,), end = section(start, fill_b)
+    read_b = end + TAIL
+    for k, name in enumerate(["DLLP_CRC_ERRORS", "DLLP_COUNT", "CLOSE_OVERFLOWS"]):
+        reads.append(("exact", read_b + k * RING_ACCESS, name))
+
+    # FRAMING_ERRORS past its largest value, then further still
+    start = read_b + 3 * RING_ACCESS + 200
+    _, end = section(start, lambda: [edb_burst(C_WINDOWS)])
+    read_c = end + TAIL
+    reads.append(("range", read_c, "FRAMING_ERRORS", clear_window))
+    start = read_c + RING_ACCESS + 200
+    _, end = section(start, lambda: [edb_burst(C2_WINDOWS)])
+    read_c2 = end + TAIL
+    reads.append(("range", read_c2, "FRAMING_ERRORS", clear_window))
+    clear_c = read_c2 + RING_ACCESS
+    case.events.append((clear_c, "clear", 1))
+    reads.append(("clear", clear_c))
+    reads.append(("exact", clear_c + RING_ACCESS, "FRAMING_ERRORS"))
+
+    tag_packets(link, "128b130b")
+    place_sections(case, link, sections)
+    case.decode()
+    events = 8 * (A_WINDOWS + d1_windows + d2_windows + C_WINDOWS + C2_WINDOWS)
+    case.expect_packets(expected + dllps, framing_errors=framing + events)
+    result = case.result
+    overflow = [r for r in result.records if r.cycle > change and (r.value >> 456) & 1]
+    assert len(overflow) == 1 and overflow[0].cycle == burst_b[1], overflow
+
+    # Steps, with every value worked out from the whole run
+    case.write(change, ADDRESS_CONTROL, control)
+    values = {}
+    for entry in reads:
+        kind, cycle = entry[:2]
+        assert case.ring_free() <= cycle, (entry, case.ring_free())
+        if kind == "id":
+            case.read(cycle, ADDRESS_ID, model.ID_VALUE)
+        elif kind == "clear":
+            case.write(cycle, ADDRESS_CLEAR, 1)
+        elif kind == "exact":
+            name = entry[2]
+            low, high = result.counter_range(name, (cycle + RING_ACTS_FIRST,
+                                                    cycle + RING_ACTS_LAST))
+            assert low == high == result.counter(name, at=cycle), (entry, low, high)
+            case.read(cycle, model.COUNTER_ADDRESS[name], low)
+            values[cycle] = low
+        else:
+            name, clear = entry[2:]
+            low, high = result.counter_range(name, (cycle + RING_ACTS_FIRST,
+                                                    cycle + RING_ACTS_LAST), clear)
+            case.read_range(cycle, model.COUNTER_ADDRESS[name], low, high)
+            values[cycle] = (low, high)
+    case.end(case.ring_free() + 300)
+
+    # Release 1.0 must read short of every value below. Its counter can
+    # take an event from the first row of a burst to COUNT_LATENCY cycles
+    # after the last.
+    latency = model.COUNT_LATENCY
+    count_a = values[read_a]
+    assert count_a == framing_before + 8 * A_WINDOWS
+    old_a = framing_before + old_most(A_WINDOWS + latency)
+    assert old_a < count_a, (old_a, count_a)
+
+    # The snapshot and the CLEAR fall inside their bursts
+    low, high = values[snapshot]
+    assert burst_d1[0] + latency < snapshot + RING_ACTS_FIRST
+    assert snapshot + RING_ACTS_LAST < burst_d1[1]
+    old_snapshot = min(old_a, count_a) + OLD_RATE * (snapshot + RING_ACTS_LAST - burst_d1[0])
+    assert old_snapshot < low, (old_snapshot, low, high)
+    count_d1 = values[read_d1]
+    assert count_d1 == count_a + 8 * d1_windows
+    old_d1 = min(old_a, count_a) + old_most(d1_windows + latency)
+    assert old_d1 < count_d1, (old_d1, count_d1)
+
+    low, high = values[read_d2]
+    assert burst_d2[0] + latency < clear_window[0] and clear_window[1] < burst_d2[1]
+    old_d2 = old_most(burst_d2[1] + latency - clear_window[0])
+    assert old_d2 < low, (old_d2, low, high)
+
+    for name, per_window in [("DLLP_CRC_ERRORS", 4), ("DLLP_COUNT", 4), ("CLOSE_OVERFLOWS", 1)]:
+        cycle = next(c for kind, c, *rest in reads if rest[:1] == [name])
+        assert values[cycle] == per_window * B_WINDOWS, (name, values[cycle])
+        if per_window > OLD_RATE:
+            assert old_most(B_WINDOWS + latency) < values[cycle]
+
+    largest = (1 << model.COUNTER_BITS["FRAMING_ERRORS"]) - 1
+    assert values[read_c] == values[read_c2] == (largest, largest), values[read_c]
+    old_c = old_d2 + old_most(C_WINDOWS + latency)
+    assert old_c < largest, old_c
+    assert values[clear_c + RING_ACCESS] == 0
     return case
 
 

@@ -287,6 +287,82 @@ def test_full_window_finished_by_idle_time():
 
 
 # -----------------------------------------------------------------------------
+# Counting
+# -----------------------------------------------------------------------------
+
+def test_id_gives_release():
+    assert model.ID_VALUE >> 8 == 0x505254
+    assert (model.ID_VALUE >> 4) & 0xF == 2
+    assert model.ID_VALUE & 0xF == model.CLOSES_PER_WINDOW
+
+
+def counted(name, cycles, clears=()):
+    result = model.Result()
+    result.counter_events[name] = list(cycles)
+    result.clears = list(clears)
+    return result
+
+
+def test_clear_takes_the_increment_of_its_cycle():
+    result = counted("FRAMING_ERRORS", [10, 20, 20, 30, 30], clears=[20])
+    assert result.counter("FRAMING_ERRORS") == 2
+    assert result.counter("FRAMING_ERRORS", at=20) == 0
+    assert result.counter("FRAMING_ERRORS", at=19) == 1
+
+
+def test_snapshot_leaves_the_increment_of_its_cycle_to_the_next_read():
+    result = counted("DLLP_CRC_ERRORS", [10] + [20] * 4)
+    assert result.counter("DLLP_CRC_ERRORS", at=20) == 1
+    assert result.counter("DLLP_CRC_ERRORS", at=21) == 5
+
+
+def test_counters_saturate_at_their_width():
+    cycles = [k // 8 for k in range(70000)]
+    assert counted("FRAMING_ERRORS", cycles).counter("FRAMING_ERRORS") == 0xFFFF
+    assert counted("TLP_COUNT", cycles).counter("TLP_COUNT") == 70000
+    # A CLEAR starts it again from zero
+    result = counted("FRAMING_ERRORS", cycles + [9000, 9001], clears=[8999])
+    assert result.counter("FRAMING_ERRORS") == 2
+
+
+def test_counter_range_while_busy():
+    # Eight events a cycle from 1,000 to 2,999
+    cycles = [1000 + k // 8 for k in range(8 * 2000)]
+    result = counted("FRAMING_ERRORS", cycles)
+    latency = model.COUNT_LATENCY
+    low, high = result.counter_range("FRAMING_ERRORS", (1600, 1700))
+    assert (low, high) == (8 * (1600 - latency - 1000), 8 * (1700 - 1000))
+    # Read after the link is idle, with a CLEAR known to within a window
+    low, high = result.counter_range("FRAMING_ERRORS", (4000, 4100), clear=(2000, 2100))
+    assert (low, high) == (8 * (3000 - 2101), 8 * (3000 - 2001 + latency))
+    # Once idle, a read is exact
+    assert result.counter_range("FRAMING_ERRORS", (4000, 4100)) == (16000, 16000)
+    assert counted("FRAMING_ERRORS", cycles * 5).counter_range(
+        "FRAMING_ERRORS", (4000, 4100)) == (0xFFFF, 0xFFFF)
+
+
+def test_window_of_edb_tokens_holds_eight_framing_errors():
+    log = []
+    windows = [window_of([0x00] * 32), window_of([0xC0] * 32), window_of([0x00] * 32)]
+    closes, marks, _ = model.frame_128b(windows, log)
+    assert closes == [] and marks == [(1, 4 * k) for k in range(8)]
+
+
+def test_window_of_dllps_holds_four_closes():
+    log = []
+    closes, marks, _ = model.frame_128b([window_of(dllp_symbols() * 4), window_of([0] * 32)], log)
+    assert [(c.window, c.position, c.dllp) for c in closes] == [(0, 8 * k + 7, 1) for k in range(4)]
+    assert marks == []
+
+
+def test_stray_end_symbols_are_framing_errors_at_every_byte():
+    log = []
+    window = window_of([0xFD] * 32, [model.FLAG_CONTROL] * 32)
+    closes, marks, _ = model.frame_8b10b([window, window_of([0] * 32)], log)
+    assert closes == [] and marks == [(0, j) for j in range(32)]
+
+
+# -----------------------------------------------------------------------------
 # Record FIFO
 # -----------------------------------------------------------------------------
 
