@@ -59,17 +59,39 @@ module deskew_control
   logic [1:0] first_type;
   logic [7:0] take_now;
 
-  // The lanes' lock acts three cycles late. A lane's lock falls in the
-  // cycle that writes its last word, and the window of that word's row
+  // A fall of the lanes' lock acts three cycles late: a lane's lock falls in
+  // the cycle that writes its last word, and the window of that word's row
   // leaves the merge three cycles later, which the alignment must outlast.
-  logic [2:0] locked_late;
+  // Every fall restarts the alignment then, even when the lock has returned
+  // in between. A rise acts at once, so that a marker in the word after the
+  // one that completes the lock is taken; no marker is taken from a fall
+  // until its restart.
+  logic       lock_now;
+  logic [3:0] lock_past;
+  logic [3:0] lock_fall;
+  logic       lock_kill;
+  logic       lock_report;
 
   always_ff @(posedge clk) begin
-    locked_late <= {locked_late[1:0], &(lane_locked | ~in_use)};
+    if (rst) begin
+      lock_past <= 4'd0;
+    end else begin
+      lock_past <= {lock_past[2:0], lock_now};
+    end
   end
 
   always_comb begin
-    all_locked = cfg_enable & locked_late[2];
+    lock_now = &(lane_locked | ~in_use);
+    // lock_fall[k]: the lock fell k cycles ago
+    lock_fall[0] = lock_past[0] & ~lock_now;
+    for (int k = 1; k < 4; k++) begin
+      lock_fall[k] = lock_past[k] & ~lock_past[k-1];
+    end
+    lock_kill   = ~cfg_enable | lock_fall[3];
+    // Markers are taken only while the lock stands and no fall waits
+    all_locked  = cfg_enable & lock_now & ~|lock_fall[3:1];
+    // Faults are reported while the alignment stands after a fall
+    lock_report = cfg_enable & ~lock_fall[3] & (lock_now | |lock_fall[2:0]);
     for (int lane = 0; lane < 8; lane++) begin
       offered[lane] = in_use[lane] & lane_word_valid[lane] & ~taken[lane] &
                       (lane_marker[2*lane +: 2] != MARK_NONE);
@@ -172,7 +194,7 @@ module deskew_control
     overflowed = |(lane_overflow & in_use);
     ready_now  = &(lane_word_ready | ~in_use);
     fault      = aligned ? (row_mismatch | overflowed) : expired;
-    kill       = restart | ~all_locked | fault;
+    kill       = restart | lock_kill | fault;
   end
 
   always_ff @(posedge clk) begin
@@ -186,7 +208,7 @@ module deskew_control
       row_mismatch <= 1'b0;
       deskew_error <= 1'b0;
     end else begin
-      deskew_error <= fault & all_locked & ~restart;
+      deskew_error <= fault & lock_report & ~restart;
       row_valid    <= read_enable & ~kill;
       row_mismatch <= row_valid & ~kill & mismatch_now;
       if (kill) begin
