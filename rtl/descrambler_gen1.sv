@@ -159,12 +159,14 @@ module descrambler_gen1 (
       end
     end
 
-    // Descramble data outside training sets, a code violation stays 00h
+    // Descramble data outside ordered sets; a data symbol within a set (TS1,
+    // TS2, the EIEOS's last symbol) is sent unscrambled, though the LFSR
+    // still advances for it. A code violation stays 00h.
     for (int target = 0; target < 24; target++) begin
       step[target] = ^(lfsr & ADVANCE_MASKS[16*target +: 16]);
     end
     data = symbol_data;
-    if (!symbol_control && !symbol_violation && symbol_kind != SET_TRAINING) begin
+    if (!symbol_control && !symbol_violation && !ordered_set) begin
       data = symbol_data ^ step[23:16];
     end
   end
