@@ -137,10 +137,10 @@ export PRE_DETAIL_ROUTE_TCL    = $(FLOW_DIR)/pre_drt.tcl
 # round of timing repair.
 export ECO_REPAIR              = 1
 export ECO_HOLD_MARGIN         = 5
-# Nets that stopped run C8's ECO routes on DRT-1231 (the scan-enable net of
-# u_framer/mark_marks[286], and a descrambler net of lane 6 once the dummy
-# loads moved), so they are routed again from the start of each route.
-export ECO_FREE_NETS           = net18509 gen_lane\[6\].u_front_end/u_descrambler_gen3/_371_
+# Nets whose wires are removed before each ECO route, so that the router
+# takes them again from the start. The names are those of one netlist; a
+# route that DRT-1231 stops names its own nets for the next attempt.
+export ECO_FREE_NETS           =
 
 # ------------------------------------------------------------------------------
 # Final
