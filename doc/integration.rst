@@ -225,7 +225,8 @@ core_clk, fab_clk and ring_clk domains. Each is asserted asynchronously,
 reaches its domain's logic within four cycles of the domain's clock, and is
 released through a synchronizer of its own domain. After the reset input
 rises, the domain leaves reset after the fourth rising edge of its clock,
-and the first transfer that it accepts is sampled on the fifth. The ts_clk
+and the first transfer that it accepts is sampled on the fifth, PHY words
+aside (interface specification, section 3.3). The ts_clk
 domain has no reset, and in shift mode the synchronized resets are held
 inactive.
 
