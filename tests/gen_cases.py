@@ -79,6 +79,9 @@ CONTROL_SETTLE = 1200
 TAIL = 600
 HELD_COM_PAUSE = 150
 
+# PHY lines that the bench holds, from cycle 0
+BENCH_PHY_LINES = 65536
+
 # Idle PHY lines are written as an address skip from this many on, in the
 # runs that allow it
 IDLE_SKIP = 64
@@ -201,6 +204,7 @@ class Case:
         folder.mkdir(parents=True, exist_ok=True)
         banner = f"{BANNER} ({self.name}: {self.title})"
         lines = self.phy.lines()
+        assert len(lines) <= BENCH_PHY_LINES, (self.name, len(lines))
         with open(folder / "phy.hex", "w") as handle:
             handle.write(banner + "\n")
             idle = 0
@@ -1759,7 +1763,7 @@ def lock_loss_8b10b(link, steps):
 
 def case_framing_8b10b():
     case = Case("framing_8b10b", "2.5 GT/s x2 framing, CRC, lock loss, then 5 GT/s x8 lock loss, "
-                                  "x8 32 GT/s event bursts")
+                                  "x8 32 GT/s event bursts, x8 event runs at 5 and 32 GT/s")
     rng = enc.rng_for(case.name)
     rate = 2.5
     link = enc.Link8b10b(2, rate)
@@ -1910,7 +1914,8 @@ def case_framing_8b10b():
     cycle = case.read_counters(cycle)
     cycle = case.read_lanes(cycle, range(8))
     case.read(cycle, ADDRESS_STATUS, case.result.status())
-    counting_bursts(case, expected, framing)
+    packets, framing = counting_bursts(case, expected, framing)
+    counting_runs(case, packets, framing)
     return case
 
 
@@ -2079,7 +2084,6 @@ def counting_bursts(case, expected, framing):
                                                     cycle + RING_ACTS_LAST), clear)
             case.read_range(cycle, model.COUNTER_ADDRESS[name], low, high)
             values[cycle] = (low, high)
-    case.end(case.ring_free() + 300)
 
     # Release 1.0 must read short of every value below. Its counter can
     # take an event from the first row of a burst to COUNT_LATENCY cycles
@@ -2117,7 +2121,109 @@ def counting_bursts(case, expected, framing):
     old_c = old_d2 + old_most(C_WINDOWS + latency)
     assert old_c < largest, old_c
     assert values[clear_c + RING_ACCESS] == 0
-    return case
+    return expected + dllps, framing + events
+
+
+# -----------------------------------------------------------------------------
+# Run 12, third part: counting runs
+# -----------------------------------------------------------------------------
+
+STRAY_WINDOWS = 1000
+DLLP_WINDOWS = 3000
+GOOD_DLLP_EVERY = 10
+RUN_SKEWS = [0, 3, 1, 5, 2, 7, 4, 6]
+
+
+def counting_runs(case, packets, framing):
+    """Long x8 runs with four or more events of a kind in every window.
+
+    At 5 GT/s a row, and so a window, comes every seven or eight cycles and
+    holds 32 stray END and EDB symbols. At 32 GT/s a window comes every
+    cycle and holds four DLLPs."""
+    rng = enc.rng_for(case.name + ":runs")
+    spacing = 6.4
+
+    # word_cycles rounds each step, so the words come round(spacing) apart
+    symbol_cycles = 10 * enc.word_cycles(2, 0, spacing)[1] / 32
+
+    # CONTROL to 5 GT/s, then a CLEAR that acts before the first stray symbol
+    slow = enc.Link8b10b(8, 5)
+    change_slow = case.ring_free()
+    case.control(change_slow, enc.control_value(5, 8))
+    clear = change_slow + RING_ACCESS
+    clear_window = (clear + RING_ACTS_FIRST, clear + RING_ACTS_LAST)
+    case.clear(clear)
+    start_slow = change_slow + CONTROL_SETTLE
+
+    # Training and a SKP set to align on, then idle windows until the CLEAR is over
+    training_8b10b(slow, 5, ts1=1, ts2=1)
+    skp_8b10b(slow, [1] * 8)
+    while start_slow + symbol_cycles * len(slow.lanes[0]) < clear_window[1] + 100:
+        slow.idle(32)
+    assert slow.position()[1] == 0
+
+    # Stray END and EDB symbols, 32 a window
+    for _ in range(32 * STRAY_WINDOWS):
+        slow.symbols([rng.choice((enc.K_END, enc.K_EDB))], control=True)
+    slow.idle(2 * 32)
+    last_slow = place_8b10b_run(case, slow, start_slow, spacing, skews=RUN_SKEWS)
+
+    # CONTROL to 32 GT/s. The read of FRAMING_ERRORS goes while the new link
+    # trains, which brings no framing error, so that both runs fit in the
+    # bench's PHY lines.
+    fast = enc.Link128b130b(8, 32)
+    change_fast = last_slow + 300
+    assert case.ring_free() <= change_fast
+    case.control(change_fast, enc.control_value(32, 8))
+    read_framing = change_fast + RING_ACCESS
+
+    # Four DLLPs a window, nine in ten with a bad CRC, then a TLP
+    training_128b(fast, 32)
+    idle_block(fast)
+    dllp_block = len(fast.lanes[0])
+    dllps = []
+    for k in range(4 * DLLP_WINDOWS):
+        crc = "good" if k % GOOD_DLLP_EVERY == GOOD_DLLP_EVERY - 1 else "bad"
+        packet = enc.make_dllp(rng, crc=crc)
+        fast.packet(packet)
+        dllps.append(packet)
+    assert fast.position()[1] == 0
+    tlp = enc.make_tlp(rng, 0, 32)
+    fast.packet(tlp)
+    idle_block(fast)
+    tag_packets(fast, "128b130b")
+    start_fast = change_fast + CONTROL_SETTLE
+    first_dllp = start_fast + lane_block_words(fast, 0, dllp_block)
+    last_fast = place_128b(case, lane_words_128b(fast), start_fast)
+
+    case.decode()
+    result = case.result
+    stray = 32 * STRAY_WINDOWS
+    case.expect_packets(packets + dllps + [tlp], framing_errors=framing + stray)
+    overflow = [r for r in result.records if r.cycle > change_fast and (r.value >> 456) & 1]
+    assert len(overflow) == 1 and overflow[0].window.closes, overflow
+
+    # Reads, each exact
+    read_dllps = last_fast + TAIL
+    reads = [(read_framing, "FRAMING_ERRORS", stray),
+             (read_dllps, "DLLP_COUNT", 4 * DLLP_WINDOWS),
+             (read_dllps + RING_ACCESS, "DLLP_CRC_ERRORS",
+              4 * DLLP_WINDOWS * (GOOD_DLLP_EVERY - 1) // GOOD_DLLP_EVERY),
+             (read_dllps + 2 * RING_ACCESS, "CLOSE_OVERFLOWS", DLLP_WINDOWS)]
+    for cycle, name, count in reads:
+        assert case.ring_free() <= cycle, (name, cycle, case.ring_free())
+        low, high = result.counter_range(name, (cycle + RING_ACTS_FIRST, cycle + RING_ACTS_LAST),
+                                         clear_window)
+        assert low == high == count, (name, low, high, count)
+        case.read(cycle, model.COUNTER_ADDRESS[name], count)
+    case.end(case.ring_free() + 300)
+
+    # Release 1.0 must read short of the first three counts
+    stray_cycles = last_slow - start_slow
+    assert old_most(stray_cycles + model.COUNT_LATENCY) < stray
+    dllp_cycles = last_fast - first_dllp
+    for _, name, count in reads[1:3]:
+        assert old_most(dllp_cycles + model.COUNT_LATENCY) < count, (name, count)
 
 
 # -----------------------------------------------------------------------------
