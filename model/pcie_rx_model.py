@@ -14,8 +14,9 @@ IDLE_TIMEOUT = 256
 DESKEW_DEPTH = 63
 
 # Latest core cycle, after its last row at the pins, at which a window's
-# events reach their counters. Counts are exact once the link has been idle
-# for 256 core cycles, and nothing tighter is specified.
+# events reach their counters. Four cycles after the record is offered is
+# specified, but not when the record is offered after the row, so the bound
+# covers the idle time of a window that waits for its successor.
 COUNT_LATENCY = 256
 
 # Record FIFO. The specification states no latency from a window to its
