@@ -29,6 +29,9 @@ OS_SDS = 0xE1
 OS_TS1 = 0x1E
 OS_TS2 = 0x2D
 
+# D10.2, sent unscrambled as the last symbol of an 8b/10b EIEOS
+EIEOS_LAST = 0x4A
+
 HEADER_DATA = 0b10
 HEADER_OS = 0b01
 
@@ -313,6 +316,12 @@ def fts_8b10b():
 
 
 def eieos_8b10b():
+    return ([Symbol(K_COM, True)] + [Symbol(K_EIE, True) for _ in range(14)]
+            + [Symbol(EIEOS_LAST, scramble=False)])
+
+
+def eie_run_8b10b():
+    """EIEOS of COM and 15 EIE, with no data symbol."""
     return [Symbol(K_COM, True)] + [Symbol(K_EIE, True) for _ in range(15)]
 
 

@@ -343,8 +343,8 @@ def _words_8b10b(symbols):
         if violation:
             entry = (0x00, FLAG_ERROR | (FLAG_OS if in_set else 0), in_set and set_kind == "eios")
         elif in_set:
-            descrambled = value if (control or set_kind == "ts") else value ^ mask
-            entry = (descrambled, FLAG_OS | (FLAG_CONTROL if control else 0) | error_flag,
+            # Data symbols of every ordered set are sent unscrambled
+            entry = (value, FLAG_OS | (FLAG_CONTROL if control else 0) | error_flag,
                      set_kind == "eios")
         elif control:
             entry = (value, FLAG_CONTROL | error_flag, False)

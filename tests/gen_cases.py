@@ -705,7 +705,7 @@ def case_gen2_x4_reversed():
         if interval in (0, 3):
             link.ordered_set(enc.fts_8b10b())
         if interval == 4:
-            link.ordered_set(enc.eieos_8b10b())
+            link.ordered_set(enc.eie_run_8b10b())
         random_traffic_8b10b(link, budget, rng, packets, 6, sequence, high=96)
         if 1 <= interval <= 5:
             # Decode errors go on idle symbols, outside every packet.
@@ -746,7 +746,7 @@ def case_gen2_x4_reversed():
         if interval == 1:
             link.ordered_set(enc.fts_8b10b())
         if interval == 2:
-            link.ordered_set(enc.eieos_8b10b())
+            link.ordered_set(enc.eie_run_8b10b())
         random_traffic_8b10b(link, budget, rng, packets, 6, sequence, high=96)
         link.idle(4 * link.width)
         for lane in range(interval % 2, 8, 2):

@@ -152,6 +152,24 @@ def test_com_with_other_control_symbol_is_one_symbol_set():
     assert words[0].flags == [model.FLAG_CONTROL | model.FLAG_OS, model.FLAG_CONTROL, 0, 0]
 
 
+def test_eieos_data_symbol_stays_as_sent():
+    # D10.2 ends the EIEOS unscrambled, and the scrambler advances over it
+    eie = [(0xFC, True)] * 14
+    after = [(value, False) for value in [0x12, 0x34, 0x56, 0x78]]
+    symbols = [(value, control, False, 100 + k, False)
+               for k, (value, control) in enumerate([(0xBC, True)] + eie + [(0x4A, False)]
+                                                    + after)]
+    words = model._words_8b10b(symbols)
+    assert len(words) == 5
+    data = [byte for word in words[:4] for byte in word.data]
+    flags = [flag for word in words[:4] for flag in word.flags]
+    assert data == [0xBC] + [0xFC] * 14 + [0x4A]
+    assert flags == [model.FLAG_CONTROL | model.FLAG_OS] * 15 + [model.FLAG_OS]
+    masks = scrambler_masks(19)[15:]
+    assert words[4].data == [value ^ mask for (value, _), mask in zip(after, masks)]
+    assert words[4].flags == [0] * 4
+
+
 @pytest.mark.parametrize("after", [0x3C, 0x1C])
 def test_word_held_for_its_com_counts_from_the_com(after):
     # Three data symbols and a COM at cycle 103, and the symbol after the COM
