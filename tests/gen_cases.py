@@ -2121,6 +2121,104 @@ def counting_bursts(case, expected, framing):
 
 
 # -----------------------------------------------------------------------------
+# Run 14: eieos_8b10b
+# -----------------------------------------------------------------------------
+
+def eieos_traffic_8b10b(link, budget, rng, packets, sequence, count):
+    """Traffic with count EIEOS between packets, as PCI Express sends them.
+
+    The EIEOS start at every place in the lane word in turn, and every
+    second one has a packet right behind it, whose first bytes use the
+    scrambler as the EIEOS left it."""
+    for k in range(count):
+        random_traffic_8b10b(link, budget, rng, packets, 2, sequence, high=96)
+        while link.lane_word_phase() != k % 4:
+            link.idle(link.width)
+        link.ordered_set(enc.eieos_8b10b())
+        gap = (0, 1) if k % 2 == 0 else (1, 4)
+        random_traffic_8b10b(link, budget, rng, packets, 1, sequence, high=96, gap=gap)
+        if k % 4 == 3:
+            skp_8b10b(link, [1 + (k // 4 + lane) % 3 for lane in range(link.width)])
+            budget.new_epoch()
+    random_traffic_8b10b(link, budget, rng, packets, 2, sequence, high=96)
+    end_partial_window_8b10b(link)
+
+
+def lane_symbols(records, width):
+    """Recorded bytes and flags of each logical lane, padding left out."""
+    lanes = [[] for _ in range(width)]
+    for record in records:
+        fields = model.record_fields(record.value)
+        for j, entry in enumerate(zip(fields["bytes"], fields["flags"])):
+            if entry != model.PAD:
+                lanes[j % width].append(entry)
+    return lanes
+
+
+def recorded_eieos(symbols):
+    """Place of the symbol that ends each EIEOS in one lane's record."""
+    com = (enc.K_COM, model.FLAG_CONTROL | model.FLAG_OS)
+    eie = (enc.K_EIE, model.FLAG_CONTROL | model.FLAG_OS)
+    return [k + 15 for k in range(len(symbols) - 16)
+            if symbols[k] == com and symbols[k + 1:k + 15] == [eie] * 14]
+
+
+def check_eieos(case, records, width, count):
+    """Each lane records every EIEOS with D10.2 as sent, and then data."""
+    for lane, symbols in enumerate(lane_symbols(records, width)):
+        ends = recorded_eieos(symbols)
+        assert len(ends) == count, (case.name, width, lane, len(ends))
+        for k in ends:
+            assert symbols[k] == (enc.EIEOS_LAST, model.FLAG_OS), (lane, k, symbols[k])
+            assert not symbols[k + 1][1] & model.FLAG_OS, (lane, k, symbols[k + 1])
+
+
+def case_eieos_8b10b():
+    case = Case("eieos_8b10b", "5 GT/s x2 then 2.5 GT/s x4, EIEOS ending in D10.2 between packets")
+    rng = enc.rng_for(case.name)
+    packets = []
+    sequence = [700]
+    count = 12
+
+    # Phase 1: 5 GT/s x2, aligned on the first SKP set
+    rate = 5
+    link = enc.Link8b10b(2, rate)
+    budget = CloseBudget(link)
+    training_8b10b(link, rate)
+    skp_8b10b(link, [1, 2])
+    budget.new_epoch()
+    eieos_traffic_8b10b(link, budget, rng, packets, sequence, count)
+    last = place_8b10b_run(case, link, TRAFFIC_START, 6.4, skews=[0, 3])
+    case.control(0, enc.control_value(rate, 2))
+
+    # Phase 2: 2.5 GT/s x4
+    change = last + 300
+    rate = 2.5
+    case.control(change, enc.control_value(rate, 4))
+    link = enc.Link8b10b(4, rate)
+    budget = CloseBudget(link)
+    training_8b10b(link, rate)
+    skp_8b10b(link, [2, 1, 3, 1])
+    budget.new_epoch()
+    eieos_traffic_8b10b(link, budget, rng, packets, sequence, count)
+    last = place_8b10b_run(case, link, change + CONTROL_SETTLE, 12.8, skews=[0, 2, 5, 1])
+
+    case.decode()
+    case.expect_packets(packets)
+    records = case.result.records
+    check_eieos(case, [r for r in records if r.cycle < change], 2, count)
+    check_eieos(case, [r for r in records if r.cycle > change], 4, count)
+    check_counters(case, LCRC_ERRORS=0, ECRC_ERRORS=0, DLLP_CRC_ERRORS=0, FRAMING_ERRORS=0,
+                   CLOSE_OVERFLOWS=0, DESKEW_ERRORS=0)
+    cycle = last + TAIL
+    cycle = case.read_counters(cycle)
+    cycle = case.read_lanes(cycle, range(4))
+    case.read(cycle, ADDRESS_STATUS, case.result.status())
+    case.end(cycle + 300)
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
@@ -2137,6 +2235,7 @@ CASE_BUILDERS = {
     "resets": case_resets,
     "ring": case_ring,
     "framing_8b10b": case_framing_8b10b,
+    "eieos_8b10b": case_eieos_8b10b,
 }
 
 

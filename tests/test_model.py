@@ -11,7 +11,9 @@ from pathlib import Path
 import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
+sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+import gen_cases  # noqa: E402
 import pcie_rx_model as model  # noqa: E402
 
 SEED_LANE0 = 0x1DBFBC
@@ -465,7 +467,7 @@ def test_committed_cases_match_generator(tmp_path):
     subprocess.run([sys.executable, str(root / "tests" / "gen_cases.py"), "--out", str(tmp_path)],
                    check=True, capture_output=True)
     runs = sorted(p.name for p in tmp_path.iterdir())
-    assert len(runs) == 12
+    assert runs == sorted(gen_cases.CASE_BUILDERS)
     for run in runs:
         for name in ("phy.hex", "script.hex", "records.hex", "record_info.hex"):
             committed = root / "tests" / "cases" / run / name
