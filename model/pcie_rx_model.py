@@ -446,7 +446,7 @@ def front_end_128b(words, counters, logical_lane, rate):
                 state = seed
                 after_eieos = False
                 counters.locked = True
-                lock_events.append((block[-1][0], True))
+                lock_events.append((block[-1][0], True, kind == "skp"))
             continue
 
         # Locked
@@ -508,12 +508,19 @@ def front_end_128b(words, counters, logical_lane, rate):
 # -----------------------------------------------------------------------------
 
 def align(lanes, lock_events, guard=24):
-    """lanes: per logical lane, [LaneWord]. Return (rows, deskew error cycles, restarts)."""
+    """lanes: per logical lane, [LaneWord]. Return (rows, deskew error cycles, restarts).
+
+    lock_events: per logical lane, [(cycle, locked)] or [(cycle, locked, on_marker)],
+    on_marker being true when the word that completes the lock is a marker.
+    guard: cycles on either side of a return of lock after a loss in which
+    no marker may lie."""
     width = len(lanes)
     events = []
     for lane, items in enumerate(lock_events):
-        for cycle, locked in items:
-            events.append((cycle, 0, lane, locked))
+        for item in items:
+            cycle, locked_now = item[:2]
+            on_marker = len(item) > 2 and item[2]
+            events.append((cycle, 0, lane, (locked_now, on_marker)))
     for lane, items in enumerate(lanes):
         for order, word in enumerate(items):
             events.append((word.cycle, 1, lane, order))
@@ -530,6 +537,7 @@ def align(lanes, lock_events, guard=24):
     restarts = []
     all_locked_cycle = None
     discarded_marker = None
+    returning = False
 
     def restart():
         nonlocal marker_type, aligned
@@ -547,19 +555,37 @@ def align(lanes, lock_events, guard=24):
             _, kind, lane, item = events[index]
             index += 1
             if kind == 0:
-                locked[lane] = item
-                if not item:
+                locked_now, on_marker = item
+                locked[lane] = locked_now
+                if not locked_now:
                     if aligned:
                         restarts.append(cycle)
                     restart()
                     all_locked_cycle = None
+                    returning = True
                 elif all(locked):
                     all_locked_cycle = cycle
-                    if discarded_marker is not None and cycle - discarded_marker < guard:
+                    if on_marker:
+                        raise AmbiguousTiming(f"lane {lane} locks on a marker at {cycle}")
+                    if returning and discarded_marker is not None and \
+                            cycle - discarded_marker < guard:
                         raise AmbiguousTiming(f"marker at {discarded_marker} near lock of all "
                                               f"lanes at {cycle}")
                 continue
             word = lanes[lane][item]
+
+            # A first lock takes markers from the next PHY word on, and one
+            # whose words reach the word that completes it may fall either
+            # way. When a lock that returns after a loss acts is not
+            # specified, so markers near it are refused.
+            if word.marker and all_locked_cycle is not None:
+                if returning and abs(cycle - all_locked_cycle) < guard:
+                    raise AmbiguousTiming(f"marker at {cycle} near lock of all lanes at "
+                                          f"{all_locked_cycle}")
+                if not returning and word.presented <= all_locked_cycle:
+                    raise AmbiguousTiming(f"marker from {word.presented} to {cycle} meets lock "
+                                          f"of all lanes at {all_locked_cycle}")
+
             if aligned:
                 buffers[lane].append(word)
             elif all(locked):
@@ -573,13 +599,6 @@ def align(lanes, lock_events, guard=24):
                     further[lane] = 0
             elif word.marker:
                 discarded_marker = cycle
-
-            # A marker near the moment when every lane is locked could be taken
-            # or not, depending on the tile's latency.
-            if word.marker and all_locked_cycle is not None and \
-                    abs(cycle - all_locked_cycle) < guard:
-                raise AmbiguousTiming(f"marker at {cycle} near lock of all lanes at "
-                                      f"{all_locked_cycle}")
         if not aligned and all(taken):
             aligned = True
         if not aligned and any(taken[lane] and further[lane] >= DESKEW_DEPTH

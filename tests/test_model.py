@@ -193,7 +193,7 @@ def test_header_faults_flag_their_words():
     stream = [(cycle, word, header) for cycle, (word, header) in enumerate(words)]
     counters = model.LaneCounters()
     lane_words, locks = model.front_end_128b(stream, counters, 0, 2)
-    assert [locked for _, locked in locks] == [True]
+    assert [locked for _, locked, *_ in locks] == [True]
     assert len(lane_words) == 12
     error = [model.FLAG_ERROR] * 4
     flags = [word.flags for word in lane_words]
@@ -436,6 +436,83 @@ def test_deskew_depth(skew, errors):
     assert aligned == (errors == 0)
     if not errors:
         assert rows[0][1][0].marker == model.MARK_SKP
+
+
+# -----------------------------------------------------------------------------
+# Alignment at lock
+# -----------------------------------------------------------------------------
+
+def lanes_from(first, markers, count=100, presented=None):
+    """Two lanes of words one cycle apart from cycle first; markers: {index: type}."""
+    lanes = []
+    for _ in range(2):
+        words = []
+        for k in range(count):
+            word = model.LaneWord([0] * 4, [0] * 4, first + k, marker=markers.get(k, 0))
+            if k == 0 and presented is not None:
+                word.presented = presented
+            words.append(word)
+        lanes.append(words)
+    return lanes
+
+
+def test_first_lock_takes_marker_in_next_word():
+    lanes = lanes_from(16, {0: model.MARK_SDS})
+    rows, deskew_errors, _, aligned = model.align(lanes, [[(15, True)], [(12, True)]])
+    assert aligned and not deskew_errors
+    assert [word.marker for word in rows[0][1]] == [model.MARK_SDS] * 2
+    assert rows[0][0] == 16
+
+
+def test_marker_ahead_of_first_lock_is_left():
+    lanes = lanes_from(10, {4: model.MARK_SDS, 90: model.MARK_SKP})
+    rows, deskew_errors, _, aligned = model.align(lanes, [[(15, True)], [(15, True)]])
+    assert aligned and not deskew_errors
+    assert rows[0][0] == 100 and rows[0][1][0].marker == model.MARK_SKP
+
+
+@pytest.mark.parametrize("first, presented", [(16, None), (20, 16), (20, 12)])
+def test_marker_that_meets_first_lock_is_refused(first, presented):
+    # Lane 1 locks at 16. A marker in that PHY word, or a SKP COM word at
+    # 8b/10b rates that reaches from it or before it to a later one, may
+    # fall on either side.
+    lanes = lanes_from(first, {0: model.MARK_SKP}, presented=presented)
+    with pytest.raises(model.AmbiguousTiming):
+        model.align(lanes, [[(10, True)], [(16, True)]])
+
+
+def test_lock_on_skp_block_is_refused():
+    lanes = lanes_from(16, {0: model.MARK_SDS})
+    with pytest.raises(model.AmbiguousTiming):
+        model.align(lanes, [[(15, True)], [(15, True, True)]])
+
+
+def test_marker_near_lock_after_loss_is_refused():
+    lanes = lanes_from(50, {0: model.MARK_SDS})
+    locks = [[(10, True), (30, False), (40, True)], [(10, True)]]
+    with pytest.raises(model.AmbiguousTiming):
+        model.align(lanes, locks)
+    rows, _, _, aligned = model.align(lanes_from(70, {0: model.MARK_SDS}), locks)
+    assert aligned and rows[0][0] == 70
+
+
+def test_sds_after_fourth_ts1_block_is_taken():
+    ts1 = [0x1E] + [0x4A] * 15
+    sds = [0xE1] + [0x55] * 15
+    data = list(range(16))
+    words = []
+    for symbols in [ts1] * 4 + [sds]:
+        words += [(w, 0b01 if k == 0 else 0) for k, w in enumerate(block_words(symbols))]
+    # L takes the seed at lock and the SDS advances it 16 symbols
+    scrambled = [value ^ mask for value, mask in zip(data, gen3_masks(32)[16:])]
+    words += [(w, 0b10 if k == 0 else 0) for k, w in enumerate(block_words(scrambled))]
+    lines = [(0, 0, 0)] * 100 + [(1, header, word) for word, header in words]
+    lines += [(0, 0, 0)] * 700
+    result = model.run(lines, [(0, "control", 0x05)], end_cycle=len(lines))
+    assert len(result.records) == 1
+    record = result.records[0]
+    assert record.cycle == 116
+    assert model.record_fields(record.value)["bytes"] == sds + data
 
 
 # -----------------------------------------------------------------------------
