@@ -2124,6 +2124,162 @@ def counting_bursts(case, expected, framing):
 
 
 # -----------------------------------------------------------------------------
+# Run 13: lock_marker
+# -----------------------------------------------------------------------------
+
+def ts1_lock_words(logical, rate, blocks=4):
+    """Words of the TS1 blocks that give a lane block lock."""
+    symbols = enc.ts_128b("ts1", logical, rate)
+    words = []
+    for _ in range(blocks):
+        for k in range(0, 16, 4):
+            word = symbols[k] | symbols[k + 1] << 8 | symbols[k + 2] << 16 | symbols[k + 3] << 24
+            words.append((word, enc.HEADER_OS if k == 0 else 0))
+    return words
+
+
+def first_locks(case, value, start, end):
+    """Cycle of each physical lane's first lock between start and end."""
+    config = model.Config(value)
+    streams = model.lane_streams(case.phy.lines(), config, start, end)
+    cycles = []
+    for physical, stream in enumerate(streams):
+        logical = config.physical_lane(physical)
+        counters = model.LaneCounters()
+        if config.encoding_8b10b:
+            _, locks = model.front_end_8b10b([(c, d) for c, d, _ in stream], counters)
+        else:
+            _, locks = model.front_end_128b(stream, counters, logical, config.rate)
+        cycles.append(locks[0][0])
+    return cycles
+
+
+def lock_section_128b(case, rng, packets, sequence, rate, width, reversed_lanes, start):
+    """Four TS1 blocks, SDS, data, a SKP set and more data, a word every cycle.
+
+    The transmit scrambler takes the seed at the SDS, where the lanes gain
+    lock, so the TS1 words go ahead of the link's own words."""
+    link = enc.Link128b130b(width, rate)
+    budget = CloseBudget(link)
+    link.ordered_set(enc.sds_128b(), "sds")
+    random_traffic_128b(link, budget, rng, packets, 30 * link.block_bytes, sequence, high=128)
+    link.idle(16)
+    link.ordered_set(enc.skp_128b(4 * rng.randrange(1, 6)), "skp", eds=True)
+    budget.new_epoch()
+    random_traffic_128b(link, budget, rng, packets, 8 * link.block_bytes, sequence, high=128)
+    idle_block(link)
+    words = []
+    for physical, lane_words in enumerate(lane_words_128b(link, reversed_lanes)):
+        logical = width - 1 - physical if reversed_lanes else physical
+        words.append(ts1_lock_words(logical, rate) + lane_words)
+    return place_128b(case, words, start)
+
+
+def lock_section_8b10b(case, rng, packets, sequence, rate, width, reversed_lanes, start,
+                       lock_set, phases, skews):
+    """The ordered set that gives lock, a SKP set at once, data, SKP, data.
+
+    Each physical lane's first symbol starts at its phase in its first PHY
+    word."""
+    link = enc.Link8b10b(width, rate)
+    budget = CloseBudget(link)
+    link.ordered_set(lock_set)
+    skp_8b10b(link, [rng.randrange(1, 4) for _ in range(width)])
+    budget.new_epoch()
+    random_traffic_8b10b(link, budget, rng, packets, 10, sequence)
+    link.idle(4 * width)
+    skp_8b10b(link, [rng.randrange(1, 4) for _ in range(width)])
+    budget.new_epoch()
+    random_traffic_8b10b(link, budget, rng, packets, 6, sequence)
+    # At x8 a row fills a window, so the section ends on a window of IDL
+    if width < 8:
+        end_partial_window_8b10b(link)
+    else:
+        link.idle(32)
+        while link.position()[1]:
+            link.idle(1)
+    prefixes = []
+    for physical in range(width):
+        logical = width - 1 - physical if reversed_lanes else physical
+        prefixes.append(prefix_for(len(link.encode_lane(logical)), 1, phases[physical]))
+    spacing = 12.8 if rate == 2.5 else 6.4
+    return place_8b10b(case, link, start, spacing, prefixes, skews, reversed_lanes)
+
+
+def case_lock_marker():
+    case = Case("lock_marker", "alignment on the first marker after the lanes lock, "
+                               "8 to 32 GT/s and 2.5 and 5 GT/s")
+    rng = enc.rng_for(case.name)
+    packets = []
+    sequence = [1200]
+    lone_com = [enc.Symbol(enc.K_COM, True)]
+
+    # 128b/130b: the SDS comes in the PHY word after the one that completes
+    # the fourth TS1 block on every lane
+    sections_128b = [(8, 1, False), (16, 4, True), (32, 8, False), (8, 8, True),
+                     (16, 2, False)]
+
+    # 8b/10b: a lone COM (an ordered set of its own, as the SKP set's COM
+    # follows it) or an FTS set, then a SKP set. Each lane's first COM lies
+    # wholly in its first PHY word, and the skew is shorter than the word
+    # spacing, so every lane's SKP COM ends in a later PHY word than any
+    # lane's lock. A lone COM at bit 13 to 22 puts the SKP COM's last bit in
+    # the very next word.
+    sections_8b10b = [
+        (2.5, 1, False, lone_com, [17], [0]),
+        (5, 8, True, enc.fts_8b10b(), [3, 9, 14, 20, 6, 11, 17, 22], [0, 1, 2, 3, 1, 0, 2, 3]),
+        (2.5, 4, False, lone_com, [13, 16, 19, 22], [0, 3, 1, 5]),
+        (5, 2, True, lone_com, [22, 13], [2, 0]),
+    ]
+
+    sections = []
+    last = None
+    for rate, width, reversed_lanes, *rest in sections_128b + sections_8b10b:
+        value = enc.control_value(rate, width, reversed_lanes)
+        if last is None:
+            case.control(0, value)
+            start = TRAFFIC_START
+        else:
+            change = last + 300
+            case.control(change, value)
+            start = change + CONTROL_SETTLE
+        if rest:
+            lock_set, phases, skews = rest
+            last = lock_section_8b10b(case, rng, packets, sequence, rate, width,
+                                      reversed_lanes, start, lock_set, phases, skews)
+            locks = [start + skew for skew in skews]
+        else:
+            last = lock_section_128b(case, rng, packets, sequence, rate, width,
+                                     reversed_lanes, start)
+            locks = [start + 15] * width
+        assert first_locks(case, value, start, last + 1) == locks, (rate, width)
+        sections.append((start, last, rate))
+
+    case.decode()
+    case.expect_packets(packets)
+
+    # Every section is recorded from the marker on: the SDS in the PHY word
+    # after the lock, or the SKP set after the lock set
+    for start, last, rate in sections:
+        records = [r for r in case.result.records if start <= r.cycle <= last]
+        first = records[0].window.rows[0][1]
+        if rate >= 8:
+            assert records[0].cycle == start + 16
+            assert all(word.marker == model.MARK_SDS for word in first), rate
+        else:
+            assert all(word.skp for word in first), rate
+    assert not any(window.dropped for window in case.result.windows)
+
+    cycle = last + TAIL
+    cycle = case.read_counters(cycle)
+    cycle = case.read_lanes(cycle, range(width))
+    case.read(cycle, ADDRESS_STATUS, case.result.status())
+    case.end(cycle + 300)
+    check_counters(case, LCRC_ERRORS=0, FRAMING_ERRORS=0, CLOSE_OVERFLOWS=0, DESKEW_ERRORS=0)
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
@@ -2140,6 +2296,7 @@ CASE_BUILDERS = {
     "resets": case_resets,
     "ring": case_ring,
     "framing_8b10b": case_framing_8b10b,
+    "lock_marker": case_lock_marker,
 }
 
 

@@ -524,7 +524,7 @@ def test_committed_cases_match_generator(tmp_path):
     subprocess.run([sys.executable, str(root / "tests" / "gen_cases.py"), "--out", str(tmp_path)],
                    check=True, capture_output=True)
     runs = sorted(p.name for p in tmp_path.iterdir())
-    assert len(runs) == 12
+    assert len(runs) == 13
     for run in runs:
         for name in ("phy.hex", "script.hex", "records.hex", "record_info.hex"):
             committed = root / "tests" / "cases" / run / name
