@@ -513,8 +513,8 @@ def align(lanes, lock_events, guard=24):
 
     lock_events: per logical lane, [(cycle, locked)] or [(cycle, locked, on_marker)],
     on_marker being true when the word that completes the lock is a marker.
-    guard: cycles on either side of a return of lock after a loss in which
-    no marker may lie."""
+    guard: cycles before the lanes' lock, and on either side of a return of
+    lock after a loss, in which no marker may lie."""
     width = len(lanes)
     events = []
     for lane, items in enumerate(lock_events):
@@ -568,8 +568,7 @@ def align(lanes, lock_events, guard=24):
                     all_locked_cycle = cycle
                     if on_marker:
                         raise AmbiguousTiming(f"lane {lane} locks on a marker at {cycle}")
-                    if returning and discarded_marker is not None and \
-                            cycle - discarded_marker < guard:
+                    if discarded_marker is not None and cycle - discarded_marker < guard:
                         raise AmbiguousTiming(f"marker at {discarded_marker} near lock of all "
                                               f"lanes at {cycle}")
                 continue
@@ -577,8 +576,10 @@ def align(lanes, lock_events, guard=24):
 
             # A first lock takes markers from the next PHY word on, and one
             # whose words reach the word that completes it may fall either
-            # way. When a lock that returns after a loss acts is not
-            # specified, so markers near it are refused.
+            # way. A marker of another lane shortly before the lock may still
+            # be in its front end when the lock acts, and when a lock that
+            # returns after a loss acts is not specified, so markers near
+            # either are refused.
             if word.marker and all_locked_cycle is not None:
                 if returning and abs(cycle - all_locked_cycle) < guard:
                     raise AmbiguousTiming(f"marker at {cycle} near lock of all lanes at "

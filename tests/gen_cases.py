@@ -13,10 +13,10 @@
 #     waits for its successor across a gap holds only IDL
 #   * row gaps are well under or well over the 256-cycle idle timeout (the
 #     model refuses anything within 48 cycles of it)
-#   * a marker lies wholly before or wholly after the PHY word in which the
-#     last lane first locks (at 8b/10b rates a SKP set's word runs from its
-#     COM to the symbol after it), and at least 24 cycles from the moment
-#     the lanes lock again after a loss
+#   * a marker lies wholly after the PHY word in which the last lane first
+#     locks (at 8b/10b rates a SKP set's word runs from its COM to the
+#     symbol after it) or at least 24 cycles before it, and at least 24
+#     cycles from the moment the lanes lock again after a loss
 #   * no window is ready near the release of a fab reset or the end of a
 #     rec_ready hold (the model refuses them)
 #   * a run ends at least 600 cycles after its last PHY word

@@ -484,9 +484,13 @@ def test_first_lock_takes_marker_in_next_word():
     assert rows[0][0] == 16
 
 
-def test_marker_ahead_of_first_lock_is_left():
+def test_marker_ahead_of_first_lock():
+    # A marker shortly before the lock may still be in its front end when
+    # the lock acts; one well before it is left.
     lanes = lanes_from(10, {4: model.MARK_SDS, 90: model.MARK_SKP})
-    rows, deskew_errors, _, aligned = model.align(lanes, [[(15, True)], [(15, True)]])
+    with pytest.raises(model.AmbiguousTiming):
+        model.align(lanes, [[(15, True)], [(15, True)]])
+    rows, deskew_errors, _, aligned = model.align(lanes, [[(40, True)], [(40, True)]])
     assert aligned and not deskew_errors
     assert rows[0][0] == 100 and rows[0][1][0].marker == model.MARK_SKP
 
