@@ -205,7 +205,8 @@ and 12) was reviewed before its RTL against the requirements and the
 specification alone, by working bursts at saturation, a CLEAR and a
 snapshot in mid-burst, a core reset in mid-burst and the counters' timing
 at 1.0 GHz. The findings, and the fix made to the change, are listed
-below. The bench runs are release 1.1's, from the patch in eco/.
+below. The bench runs are the project's bench on the RTL, which counts
+this way.
 
 .. list-table::
    :header-rows: 1

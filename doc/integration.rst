@@ -389,10 +389,12 @@ ASAP7, so about a fifth of the tile's area has been checked against the
 full rule deck. No check of the tile covers the whole GDS against the full
 deck. The top's DRC run on its merged GDS is the first check that does.
 
-10. Release 1.1
-===============
+10. Release
+===========
 
-Release 1.1, which makes every event counter exact (specification, section
-11), was made as an ECO on the final database of run C7 and is not signed
-off. It is not part of the RTL that the flow now lays out, and its boundary
-comparison against run C7's views does not apply to any later layout.
+The tile counts every event of a window at once, and its ID register's
+release field reads 2 (interface specification, section 11.4). That
+counting is part of the RTL that the flow lays out, so the views of section
+8 include it. An earlier ECO of the same counting on run C7's database was
+not signed off, and its boundary comparison against run C7's views does
+not apply to this layout.

@@ -223,10 +223,11 @@ X^16 + X^5 + X^4 + X^3 + 1. For each bit of a symbol, in line order, the
 output is the input XOR L[15], and L then becomes (L << 1) XOR (L[15] ?
 0039h : 0), kept to 16 bits. COM sets L to FFFFh. A SKP symbol does not
 advance L, and every other symbol advances it eight bits. Data symbols are
-descrambled except in TS1 and TS2 ordered sets. Control symbols are never
-descrambled. The data symbol that ends an EIEOS is descrambled too, although
-PCI Express sends it unscrambled (PCI Express Base Specification, the
-section on data scrambling), so its D10.2 (4Ah) is recorded as F5h.
+descrambled except within an ordered set (section 5.4), whose data symbols
+are sent unscrambled (PCI Express Base Specification, the section on data
+scrambling). This holds for TS1 and TS2 and for the data symbol that ends an
+EIEOS, whose D10.2 is recorded as 4Ah. Control symbols are never
+descrambled.
 
 At 128b/130b rates the scrambler is a 23-bit register with the polynomial
 X^23 + X^21 + X^16 + X^8 + X^5 + X^2 + 1: the output is the input XOR
@@ -291,7 +292,13 @@ The lanes in use (section 7) are aligned on alignment markers:
   first word of the first block that follows an EIEOS block and is not
   itself an EIEOS, at 128b/130b rates.
 
-Alignment starts once every lane in use is locked. The first marker that
+Alignment starts once every lane in use is locked, and a lane's lock acts
+on the alignment as soon as it is gained. A marker in a later PHY word than
+the one that completes the last lane's lock is therefore taken, such as the
+SDS that follows the fourth TS1 block. A marker in that PHY word (at 8b/10b
+rates, a SKP ordered set whose COM gives a lane its lock), or in a lane's
+words shortly before it, can fall on either side, because the front end's
+latency is not specified. The first marker that
 any lane in use takes sets the type, and every other lane takes only the
 first marker of that type that it sees. When every lane in use has taken a
 marker, the lanes are read together from those markers on, and the tile is
@@ -637,7 +644,7 @@ The registers are listed below.
 =======  ===============  ====  =============================================================
 Address  Name             Type  Content
 =======  ===============  ====  =============================================================
-00h      ID               ro    bits 31:8 505254h, bits 7:4 release (1), bits 3:0
+00h      ID               ro    bits 31:8 505254h, bits 7:4 release (2), bits 3:0
                                 CLOSES_PER_WINDOW
 04h      CONTROL          rw    bit 0 enable, bits 3:1 rate, bits 5:4 width, bit 6 reversal;
                                 bits 31:7 are ignored and read as 0; reset 00000030h (x8,
@@ -669,10 +676,14 @@ status 10.
 -------------
 
 Every counter counts each event of its kind up to its largest value, where
-it saturates and stays until a CLEAR or a core reset. The events of a
-window pass to their counters at most three of a kind a cycle, and up to
-255 events of each kind wait for their turn. The most events of one kind
-that a window can bring are listed below.
+it saturates and stays until a CLEAR or a core reset. The events of one
+window are added to their counters together, at most four core cycles after
+the window's record is offered to the record FIFO or the window is dropped.
+No event waits for a later window, so the counts are exact four core cycles
+after the last window. After the link's last word, the last window can take
+the idle time of section 7.3 to finish. A window of 32 bytes holds fewer
+than 64 events of one kind, which is the most that a counter takes at once.
+The largest counts are listed below.
 
 ===============================  ==================  ==================
 Counter                          8b/10b rates        128b/130b rates
@@ -685,7 +696,15 @@ FRAMING_ERRORS                   32                  17
 every other counter              1                   1
 ===============================  ==================  ==================
 
-A counter falls behind where a run of windows brings more than three of its
+A CLEAR and a snapshot are carried out in the core domain after the last
+byte of their frame arrives and before the first byte of the response
+leaves, so a response with status 00 means that the counters have been
+cleared or copied. The count read after a CLEAR is the sum of the events of
+every window added after the cycle in which the CLEAR took effect.
+
+Release 1.0 of the tile passed at most three events of one kind a cycle to
+its counter and held the rest back, up to 255 events of each kind. A
+counter falls behind where a run of windows brings more than three of its
 events a cycle. This happens to DLLP_COUNT and DLLP_CRC_ERRORS with
 back-to-back DLLPs at x8 and 32 GT/s (four a window). It happens to
 FRAMING_ERRORS with a run of stray END symbols at x8 and 5 GT/s (32 a window
@@ -694,19 +713,12 @@ TLP (up to eight a window) or where the bad blocks of alternate lanes (one
 lane of two at x2) are taken as data between the ordered-set bytes of the
 others. Every byte of those lanes is then a token, and a framing error
 unless it is IDL, so a window holds up to 16, or 17 when its first byte also
-abandons a packet from an earlier window. Events beyond the 255 that wait
-are lost, and events still waiting when a CLEAR takes effect are counted
-after it. The other counters take at most three events a cycle at the word
-rate of section 4, so they never fall behind.
+abandons a packet from an earlier window. In release 1.0 the excess over 255
+waiting events is lost, and events still waiting when a CLEAR takes effect
+are counted after it. The other counters take at most three events a cycle
+at the word rate of section 4, so they count alike in both releases.
 
-A CLEAR and a snapshot are carried out in the core domain after the last
-byte of their frame arrives and before the first byte of the response
-leaves, so a response with status 00 means that the counters have been
-cleared or copied.
-
-The ID register's bits 7:4 give the release, as listed below. Release 1.1
-was made as an ECO on an earlier layout of release 1.0 and is not part of
-this tile.
+The ID register's bits 7:4 give the release, as listed below.
 
 =======  ===========  =======================================================
 Release  ID bits 7:4  Counting

@@ -165,8 +165,8 @@ again.
 3.4 Synthesized size
 --------------------
 
-The planned size of the tile is 130,413 synthesized cells, which is what
-the RTL gives at CLOSES_PER_WINDOW = 2 (run C8's synthesis, before scan,
+The planned size of the tile is 128,456 synthesized cells, which is what
+the RTL gives at CLOSES_PER_WINDOW = 2 (run C9's synthesis, before scan,
 clock tree and repair). The earlier figure of about 50,000 placed
 instances, and the planned cells of the table in section 3, were estimates
 made before the RTL existed. The synthesized cells, registers and area of
@@ -176,18 +176,18 @@ registers are swapped for their scan cells.
 ================  ===========  =========  ===========  ==========
 Unit              Estimate     Cells      Registers    Area (um2)
 ================  ===========  =========  ===========  ==========
-framer            4,000        45,741     10,629       5,983.7
-lane_front_end    20,800       34,165     3,720        4,050.1
-crc_check         9,000        26,768     2,941        3,580.0
-record_builder    2,500        5,492      1,376        799.8
+framer            4,000        45,700     10,629       5,969.6
+lane_front_end    20,800       33,264     3,720        3,957.9
+crc_check         9,000        26,216     2,941        3,516.7
 record_fifo       2,500        4,931      1,130        668.9
-register_ring     2,000        4,476      611          531.0
+record_builder    2,500        4,868      1,320        717.5
+register_ring     2,000        4,643      639          557.3
 lane_deskew       3,200        4,475      689          571.2
 lane_merge        3,500        3,055      516          414.1
 timebase_sync     500          744        256          123.0
-deskew_control    500          414        30           50.2
+deskew_control    500          408        31           48.6
 wrappers and top  100          152        12           16.9
-Total             48,600       130,413    21,910       16,789.1
+Total             48,600       128,456    21,883       16,561.8
 ================  ===========  =========  ===========  ==========
 
 Two units make up most of the difference. The framer carries the 464-bit
@@ -197,6 +197,20 @@ XOR networks of two CRC-32 contributions over the whole window and a DLLP
 check at every byte. Every close is checked whatever CLOSES_PER_WINDOW is,
 so the parameter stays at the planned 2. Neither unit is padded or cut to
 meet the estimate.
+
+3.5 Event counts
+----------------
+
+The record builder counts each kind of close and error in the window it
+builds (a popcount of the close slots' flags, or the framer's count of
+framing errors), and a count_register per kind registers those six-bit
+counts. The register ring registers them once more as steps, and each
+saturating counter adds its step in one cycle, so every event of a window
+reaches its counter together and none waits (interface specification,
+section 11.4). The popcount stays a cycle ahead of the counter, so the
+counter's own path is a 6-bit add, the carry through the upper bits, the
+saturation select and the CLEAR, about ten gate levels against the stage
+budget of section 5.1. The ID register's release field reads 2.
 
 4. Memories
 ===========
@@ -336,9 +350,9 @@ rounded to the placement site and row grids. The plan's estimate of 142 x
 times that, mostly in the framer and crc_check (section 3.4).
 
 The outline is frozen at these figures, which the flow takes as its die
-size. The netlist of run C8 (130,413 cells, 18,386.1 um2 at scan register
-area) fills the same core to 18,386.1 / (37,074.0 - 5,278.9) = 57.8%. At
-56% it would need a die of 219.024 x 181.980 um, over the frozen outline.
+size. The netlist of run C9 (128,456 cells, 18,154.8 um2 at scan register
+area) fills the same core to 18,154.8 / (37,074.0 - 5,278.9) = 57.1%. At
+56% it would need a die of 217.728 x 181.170 um, over the frozen outline.
 
 7.2 Bands
 ---------
@@ -540,10 +554,11 @@ later, would need their hold met or masked.
 11. Release 1.1 ECO
 ===================
 
-Release 1.1 is an ECO on release 1.0's database of run C7. The layout of
-run C8 does not include it, and its patch does not apply to the RTL of run
-C8. Its scripts stay in the tree outside the build and CI, and it is not
-signed off. This section describes the ECO on run C7's database.
+Release 1.1's counting was first made as an ECO on release 1.0's database
+of run C7, which was not signed off. The RTL now counts that way (section
+3.5) and is laid out through the whole flow. The ECO's patch, scripts and
+sign-off configuration stay in the tree outside the build and CI, and run
+at commit 63ebd74. This section describes the ECO on run C7's database.
 
 11.1 Change
 -----------

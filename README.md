@@ -53,13 +53,13 @@ four-state simulation passed, and every hand-off view built and passed its
 read-back check (runs/C7.rst). That database has the defects that the mends
 remove, and was timed without the RAM check derate.
 
-**Release 1.1** (every event counted, ID release field 2) was made as an ECO
-on run C7's database (runs E1 to E6) and is not signed off: its boundary
-differs from release 1.0's at 59 points after three attempts (runs E4 to
-E6). It is not part of this tree's layout, and its patch does not apply to
-the mended RTL. Its patch, ECO scripts, cases and sign-off configuration
-(eco/, signoff/pcie_rx_tile_eco.toml) stay in the tree outside the build
-and CI; they run at commit 63ebd74.
+**Release 1.1** (every event counted, ID release field 2) is the counting
+of this tree's RTL. It was first made as an ECO on run C7's database (runs
+E1 to E6), which is not signed off: its boundary differs from release 1.0's
+at 59 points after three attempts (runs E4 to E6). That ECO's patch,
+scripts, cases and sign-off configuration (eco/,
+signoff/pcie_rx_tile_eco.toml) stay in the tree outside the build and CI;
+they run at commit 63ebd74.
 
 The flow runs from the committed files through scan stitching, the clock
 tree, global routing, detailed routing, an ECO stage, the final report and
@@ -139,10 +139,6 @@ The following weaknesses are known and open.
   window after a restart reaches the record builder. This holds because the
   restart follows the flush by 16 core cycles and the framer drains in 15, a
   margin of one cycle that no test exercises at its edge.
-- Event counters take three events a cycle and keep up to 255 waiting;
-  beyond that, counts are lost (interface specification, section 11.4).
-  Release 1.1, which counts every event, is not part of this layout
-  (status above).
 - Func and shift hold at FF are met by 2.6 ps in run C8 (an estimate, at
   write-data pin wdata_in[44] of record RAM slice 2, whose 50 ps hold check
   carries the 10% derate), and func setup at SS by 25.9 ps, the tile's
@@ -182,10 +178,6 @@ The following weaknesses are known and open.
   each of which passes over the whole die in a session of its own.
   A clean-checkout run of release 1.0 with its ECO stage took 2 h 1 min on a
   fast day and about 7 h 35 min on a slow one (runs E6 and C7).
-- A lane's lock reaches the alignment three core cycles late, when it is
-  gained as well as when it is lost, so a marker within three cycles of a
-  lane's lock is not taken and the lanes align on a later one. The cases
-  keep 24 cycles between a lane's lock and a marker.
 - The model and the tile can place a loss of lock apart by up to three core
   cycles. At 128b/130b rates the model loses lock at the last word of the
   fourth bad block and the tile at the word that makes it bad, which
@@ -195,6 +187,21 @@ The following weaknesses are known and open.
   difference. The word packer's clear one cycle after a loss of symbol lock
   cannot be seen at the outputs, because a SKP COM flushes the lane's bytes
   before its marker, so a mutant that removed it would survive if drawn.
+- The model restarts lock and alignment at every CONTROL write, where the
+  tile restarts only when rate, width, reversal or enable change (interface
+  specification, section 11.2). The cases change the value at every write,
+  but the generator does not check that they do.
+- A marker in the PHY word that completes the last lane's lock, such as a
+  SKP ordered set whose COM gives a lane its 8b/10b lock, can be taken or
+  not (interface specification, section 6), so no case has one; the model
+  refuses it. A trial case of that kind at x1, x2 (one cycle of skew), x4
+  and x8 matched the tile with the marker taken, on the RTL of this tree.
+- The line encoder's word_cycles() rounds each word's cycle and spaces the
+  next from the rounded one, so a spacing of 6.4 core cycles (5 GT/s) puts
+  words 6 cycles apart and one of 12.8 (2.5 GT/s) 13 apart. The 8b/10b
+  cases therefore run slightly off their stated rates, within the four-cycle
+  minimum of the interface specification (section 4.1). Correcting it would
+  change every 8b/10b case.
 - At a loss of alignment the model finishes the window still being filled
   as a padded window, where the tile and the interface specification
   (section 7.3) discard it. No case reaches the difference.
@@ -273,6 +280,6 @@ skip 6 minutes whenever the RTL and its settings are unchanged.
 | `flow/` | ORFS settings and hook scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `eco/` | release 1.1's patch and ECO scripts, outside the build and CI (they run at commit 63ebd74) |
+| `eco/` | the patch and scripts of release 1.1's ECO on run C7's database, outside the build and CI (they run at commit 63ebd74) |
 | `doc/` | interface and design specifications, review table, integration notes |
 | `runs/` | run table, run records, layout picture |
