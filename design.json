@@ -101,9 +101,7 @@
       "+test=stalls",
       "+test=resets",
       "+test=ring",
-      "+test=framing_8b10b",
-      "+test=lock_marker",
-      "+test=eieos_8b10b"
+      "+test=framing_8b10b"
     ]
   },
   "spec": "doc/interface.rst",

@@ -599,7 +599,8 @@ def held_skp_x8_traffic(filler):
 
 
 def case_gen1_x1():
-    case = Case("gen1_x1", "2.5 GT/s x1 then x8, SKP sets of one to five, held COMs, EIOS")
+    case = Case("gen1_x1", "2.5 GT/s x1 then x8, SKP sets of one to five, held COMs, EIOS, "
+                           "EIEOS at 5 and 2.5 GT/s, SKP set right after lock")
     rate = 2.5
 
     # A held COM must be the last symbol to end in its PHY word, so that the
@@ -629,10 +630,19 @@ def case_gen1_x1():
     assert (len(prefixes[5]) + 10 * com + 9) % 32 >= 22
     last = place_8b10b_run(case, link, change + CONTROL_SETTLE, 12.8,
                            skews=[0, 1, 2, 0, 1, 6, 2, 0], pauses=[(com, HELD_COM_PAUSE)])
+    x8_change = change
+
+    more_packets = []
+    eieos_ranges, last = eieos_sections(case, last, enc.rng_for(case.name + ":eieos"),
+                                        more_packets, [700])
+    sections, last = lock_marker_sections(case, LOCK_SECTIONS_8B10B, last,
+                                          enc.rng_for(case.name + ":lock"), more_packets, [1200])
 
     case.decode()
-    case.expect_packets(packets)
-    last_record = [r for r in case.result.records if r.cycle < change][-1]
+    case.expect_packets(packets + more_packets)
+    check_eieos_sections(case, eieos_ranges)
+    check_lock_marker(case, sections)
+    last_record = [r for r in case.result.records if r.cycle < x8_change][-1]
     assert last_record.window.closes and last_record.window.closes[-1].dllp
     held = [r.window for r in case.result.records if r.window.rows[0][0] > r.cycle + HELD_COM_PAUSE]
     assert [(w.padded, w.rows[0][1][0].skp) for w in held] == [(True, False), (True, True),
@@ -926,7 +936,8 @@ def case_gen3_x1_skp():
 # -----------------------------------------------------------------------------
 
 def case_gen4_widths():
-    case = Case("gen4_widths", "16 GT/s x4, x2 reversed, x4 reversed, control SKP")
+    case = Case("gen4_widths", "16 GT/s x4, x2 reversed, x4 reversed, control SKP, "
+                               "SDS right after lock at 8 to 32 GT/s")
     rng = enc.rng_for(case.name)
     loss_rng = enc.rng_for(case.name + ":lock_loss")
     rate = 16
@@ -970,15 +981,22 @@ def case_gen4_widths():
         if width == 2:
             last = place_128b(case, rest, last + 20)
 
+    lock_start = last + 300
+    lock_packets = []
+    sections, last = lock_marker_sections(case, LOCK_SECTIONS_128B, last,
+                                          enc.rng_for(case.name + ":lock"), lock_packets, [1200])
+
     # Every byte of the bad lane in the three windows of bad blocks is a
     # token, as in gen3_x1_skp, and all but one IDL are framing errors
     framing = 3 * 16 - 1
     case.decode()
-    case.expect_packets(packets, framing_errors=framing)
+    case.expect_packets(packets + lock_packets, framing_errors=framing)
+    check_lock_marker(case, sections)
     # Decode errors: the three windows of bad blocks 1 to 3
     assert sum(1 for r in case.result.records if (r.value >> 457) & 1) == 3
-    # The last record is a SKP window that nothing follows, finished by the idle time
-    final = case.result.records[-1].window
+    # The last record before the lock sections is a SKP window that nothing
+    # follows, finished by the idle time
+    final = [r for r in case.result.records if r.cycle < lock_start][-1].window
     assert final.ready_cycle == final.last_cycle + model.IDLE_TIMEOUT
     assert any(word.skp for _, row in final.rows for word in row)
     cycle = last + TAIL
@@ -2230,7 +2248,7 @@ def counting_runs(case, packets, framing):
 
 
 # -----------------------------------------------------------------------------
-# Run 14: eieos_8b10b
+# Run 2, second part: EIEOS
 # -----------------------------------------------------------------------------
 
 def eieos_traffic_8b10b(link, budget, rng, packets, sequence, count):
@@ -2282,53 +2300,32 @@ def check_eieos(case, records, width, count):
             assert not symbols[k + 1][1] & model.FLAG_OS, (lane, k, symbols[k + 1])
 
 
-def case_eieos_8b10b():
-    case = Case("eieos_8b10b", "5 GT/s x2 then 2.5 GT/s x4, EIEOS ending in D10.2 between packets")
-    rng = enc.rng_for(case.name)
-    packets = []
-    sequence = [700]
-    count = 12
+def eieos_sections(case, last, rng, packets, sequence, count=12):
+    """5 GT/s x2 then 2.5 GT/s x4, each aligned on a SKP set, with count EIEOS
+    between packets. Returns the cycle ranges with their widths."""
+    ranges = []
+    for rate, width, skp, spacing, skews in [(5, 2, [1, 2], 6.4, [0, 3]),
+                                             (2.5, 4, [2, 1, 3, 1], 12.8, [0, 2, 5, 1])]:
+        change = last + 300
+        case.control(change, enc.control_value(rate, width))
+        link = enc.Link8b10b(width, rate)
+        budget = CloseBudget(link)
+        training_8b10b(link, rate)
+        skp_8b10b(link, skp)
+        budget.new_epoch()
+        eieos_traffic_8b10b(link, budget, rng, packets, sequence, count)
+        last = place_8b10b_run(case, link, change + CONTROL_SETTLE, spacing, skews=skews)
+        ranges.append((change, last + 300, width))
+    return ranges, last
 
-    # Phase 1: 5 GT/s x2, aligned on the first SKP set
-    rate = 5
-    link = enc.Link8b10b(2, rate)
-    budget = CloseBudget(link)
-    training_8b10b(link, rate)
-    skp_8b10b(link, [1, 2])
-    budget.new_epoch()
-    eieos_traffic_8b10b(link, budget, rng, packets, sequence, count)
-    last = place_8b10b_run(case, link, TRAFFIC_START, 6.4, skews=[0, 3])
-    case.control(0, enc.control_value(rate, 2))
 
-    # Phase 2: 2.5 GT/s x4
-    change = last + 300
-    rate = 2.5
-    case.control(change, enc.control_value(rate, 4))
-    link = enc.Link8b10b(4, rate)
-    budget = CloseBudget(link)
-    training_8b10b(link, rate)
-    skp_8b10b(link, [2, 1, 3, 1])
-    budget.new_epoch()
-    eieos_traffic_8b10b(link, budget, rng, packets, sequence, count)
-    last = place_8b10b_run(case, link, change + CONTROL_SETTLE, 12.8, skews=[0, 2, 5, 1])
-
-    case.decode()
-    case.expect_packets(packets)
-    records = case.result.records
-    check_eieos(case, [r for r in records if r.cycle < change], 2, count)
-    check_eieos(case, [r for r in records if r.cycle > change], 4, count)
-    check_counters(case, LCRC_ERRORS=0, ECRC_ERRORS=0, DLLP_CRC_ERRORS=0, FRAMING_ERRORS=0,
-                   CLOSE_OVERFLOWS=0, DESKEW_ERRORS=0)
-    cycle = last + TAIL
-    cycle = case.read_counters(cycle)
-    cycle = case.read_lanes(cycle, range(4))
-    case.read(cycle, ADDRESS_STATUS, case.result.status())
-    case.end(cycle + 300)
-    return case
+def check_eieos_sections(case, ranges, count=12):
+    for low, high, width in ranges:
+        check_eieos(case, [r for r in case.result.records if low < r.cycle < high], width, count)
 
 
 # -----------------------------------------------------------------------------
-# Run 13: lock_marker
+# Runs 2 and 5, last parts: a marker right after lock
 # -----------------------------------------------------------------------------
 
 def ts1_lock_words(logical, rate, blocks=4):
@@ -2410,43 +2407,32 @@ def lock_section_8b10b(case, rng, packets, sequence, rate, width, reversed_lanes
     return place_8b10b(case, link, start, spacing, prefixes, skews, reversed_lanes)
 
 
-def case_lock_marker():
-    case = Case("lock_marker", "alignment on the first marker after the lanes lock, "
-                               "8 to 32 GT/s and 2.5 and 5 GT/s")
-    rng = enc.rng_for(case.name)
-    packets = []
-    sequence = [1200]
-    lone_com = [enc.Symbol(enc.K_COM, True)]
+# 128b/130b: the SDS comes in the PHY word after the one that completes the
+# fourth TS1 block on every lane
+LOCK_SECTIONS_128B = [(8, 1, False), (16, 4, True), (32, 8, False), (8, 8, True), (16, 2, False)]
 
-    # 128b/130b: the SDS comes in the PHY word after the one that completes
-    # the fourth TS1 block on every lane
-    sections_128b = [(8, 1, False), (16, 4, True), (32, 8, False), (8, 8, True),
-                     (16, 2, False)]
+# 8b/10b: a lone COM (an ordered set of its own, as the SKP set's COM follows
+# it) or an FTS set, then a SKP set. Each lane's first COM lies wholly in its
+# first PHY word, and the skew is shorter than the word spacing, so every
+# lane's SKP COM ends in a later PHY word than any lane's lock. A lone COM at
+# bit 13 to 22 puts the SKP COM's last bit in the very next word.
+LONE_COM = [enc.Symbol(enc.K_COM, True)]
+LOCK_SECTIONS_8B10B = [
+    (2.5, 1, False, LONE_COM, [17], [0]),
+    (5, 8, True, enc.fts_8b10b(), [3, 9, 14, 20, 6, 11, 17, 22], [0, 1, 2, 3, 1, 0, 2, 3]),
+    (2.5, 4, False, LONE_COM, [13, 16, 19, 22], [0, 3, 1, 5]),
+    (5, 2, True, LONE_COM, [22, 13], [2, 0]),
+]
 
-    # 8b/10b: a lone COM (an ordered set of its own, as the SKP set's COM
-    # follows it) or an FTS set, then a SKP set. Each lane's first COM lies
-    # wholly in its first PHY word, and the skew is shorter than the word
-    # spacing, so every lane's SKP COM ends in a later PHY word than any
-    # lane's lock. A lone COM at bit 13 to 22 puts the SKP COM's last bit in
-    # the very next word.
-    sections_8b10b = [
-        (2.5, 1, False, lone_com, [17], [0]),
-        (5, 8, True, enc.fts_8b10b(), [3, 9, 14, 20, 6, 11, 17, 22], [0, 1, 2, 3, 1, 0, 2, 3]),
-        (2.5, 4, False, lone_com, [13, 16, 19, 22], [0, 3, 1, 5]),
-        (5, 2, True, lone_com, [22, 13], [2, 0]),
-    ]
 
+def lock_marker_sections(case, kinds, last, rng, packets, sequence):
+    """Sections that each restart the tile and lock it right before a marker."""
     sections = []
-    last = None
-    for rate, width, reversed_lanes, *rest in sections_128b + sections_8b10b:
+    for rate, width, reversed_lanes, *rest in kinds:
         value = enc.control_value(rate, width, reversed_lanes)
-        if last is None:
-            case.control(0, value)
-            start = TRAFFIC_START
-        else:
-            change = last + 300
-            case.control(change, value)
-            start = change + CONTROL_SETTLE
+        change = last + 300
+        case.control(change, value)
+        start = change + CONTROL_SETTLE
         if rest:
             lock_set, phases, skews = rest
             last = lock_section_8b10b(case, rng, packets, sequence, rate, width,
@@ -2458,12 +2444,12 @@ def case_lock_marker():
             locks = [start + 15] * width
         assert first_locks(case, value, start, last + 1) == locks, (rate, width)
         sections.append((start, last, rate))
+    return sections, last
 
-    case.decode()
-    case.expect_packets(packets)
 
-    # Every section is recorded from the marker on: the SDS in the PHY word
-    # after the lock, or the SKP set after the lock set
+def check_lock_marker(case, sections):
+    """Every section is recorded from the marker on: the SDS in the PHY word
+    after the lock, or the SKP set after the lock set."""
     for start, last, rate in sections:
         records = [r for r in case.result.records if start <= r.cycle <= last]
         first = records[0].window.rows[0][1]
@@ -2472,15 +2458,8 @@ def case_lock_marker():
             assert all(word.marker == model.MARK_SDS for word in first), rate
         else:
             assert all(word.skp for word in first), rate
-    assert not any(window.dropped for window in case.result.windows)
-
-    cycle = last + TAIL
-    cycle = case.read_counters(cycle)
-    cycle = case.read_lanes(cycle, range(width))
-    case.read(cycle, ADDRESS_STATUS, case.result.status())
-    case.end(cycle + 300)
-    check_counters(case, LCRC_ERRORS=0, FRAMING_ERRORS=0, CLOSE_OVERFLOWS=0, DESKEW_ERRORS=0)
-    return case
+        assert not any(window.dropped for window in case.result.windows
+                       if start <= window.last_cycle <= last)
 
 
 # -----------------------------------------------------------------------------
@@ -2500,8 +2479,6 @@ CASE_BUILDERS = {
     "resets": case_resets,
     "ring": case_ring,
     "framing_8b10b": case_framing_8b10b,
-    "lock_marker": case_lock_marker,
-    "eieos_8b10b": case_eieos_8b10b,
 }
 
 
