@@ -226,7 +226,10 @@ this way.
        names every counter that release 1.0 lets fall behind.
      - bench ``framing_8b10b``, counting part b: 2,048 windows of four
        DLLPs with bad CRCs read 8,192 on DLLP_COUNT and DLLP_CRC_ERRORS
-       (release 1.0: 6,396).
+       (release 1.0: 6,396). Its counting runs read FRAMING_ERRORS
+       32,000 after 1,000 windows of 32 stray END and EDB symbols at
+       5 GT/s x8, and DLLP_COUNT 12,000 after 3,000 windows of four DLLPs
+       at 32 GT/s x8 (release 1.0: 22,734 and 9,252).
    * - E2
      - "Exact once the link has been idle for 256 core cycles" does not
        hold when a partly filled window waits for the idle time of
