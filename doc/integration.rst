@@ -51,61 +51,11 @@ Constraints     on the netlist                   an object that they name is not
                                                  read stops on an error
 ==============  ===============================  ==============================================
 
-The views of run C8 were built from that run's final database (the
-mended RTL, flow commit 95f30db), whose detailed routing ended with no
-violation and whose whole sign-off runs are recorded in run C8's record.
-Every figure below that comes from a run names it; figures of earlier runs
-describe the RTL before the mends of lock loss, COM search, stamps of held
-rows and the ring's answer after a core reset.
-
-2. Placement
-============
-
-2.1 Orientation
----------------
-
-The tile is 215.568 x 179.820 um. It can be placed in the orientations N,
-FN, S and FS. It is never rotated by 90 degrees, because its supply pins
-are horizontal M8 straps that the top's vertical M9 straps must cross.
-
-The PHY pins are on the south edge and the record pins on the north edge,
-so a copy is placed with its PHY edge toward its PHY and its record edge
-toward the trace fabric. In FN and S the lanes run from east to west.
-
-The pins sit on M4 tracks (west and east edges) and M5 tracks (south and
-north edges) of 0.048 um pitch and 0.012 um offset, the kit's own tracks. A
-copy's pins meet the top's tracks when its origin lies on the 0.048 um grid
-plus the offsets below.
-
-===========  ================  ================
-Orientation  x offset (um)     y offset (um)
-===========  ================  ================
-N            0                 0
-FN           0.024             0
-FS           0                 0.012
-S            0.024             0.012
-===========  ================  ================
-
-2.2 Halo and keep-outs
-----------------------
-
-The abstract blocks M1 to M7 and the threshold-voltage layers over the
-whole outline, so the top routes nothing below M8 across the tile. M8 over
-the tile carries only the tile's supply pins, and M9 is free for the top's
-straps (section 4). The tile keeps its own rows 2.16 um inside its outline,
-and the top keeps the same halo of 2.16 um free of standard cells around
-each copy. The signal pins are 0.024 x 0.192 um and are reached from
-outside the outline on their own layer, so the top's port buffers go
-beside the halo.
-
-3. Pins
-=======
-
-The pin tables below are generated from the abstract and are replaced
-with it. The PHY pins of each lane lie within that lane's column, lane 0 at
-the west end. core_clk, fab_clk, ring_clk and scan_clk sit near the middle
-of their edges, each reset beside its clock, and ts_clk lies between the
-two halves of ts_gray.
+The views of run C9 were built from that run's final database (flow
+commit f152c9c), whose detailed routing ended with no violation and whose
+whole sign-off runs are recorded in run C9's record. That tile does not
+sign off, because one port register of fab_clk misses the port-skew bar
+(section 5.2). Every figure below that comes from a run names it.
 
 .. include:: pin_table.rst
 
@@ -116,7 +66,7 @@ two halves of ts_gray.
 ---------------
 
 The supply pins are the tile's VDD and VSS straps on M8, 1.6 um wide and
-running the full width of the tile. In run C8's abstract each net has two
+running the full width of the tile. In run C9's abstract each net has two
 straps in every 10.8 um, at a pitch of 5.4 um per net (32 VDD and 33 VSS
 straps, section 3). The straps are 1.6 um wide and 1.1 um apart, so VDD and
 VSS alternate every 2.7 um.
@@ -127,7 +77,7 @@ VSS alternate every 2.7 um.
 The top feeds the M8 pins from M9 straps that cross them. The tile's drop
 is computed with the M9 straps below, placed in each copy's own frame, and
 every crossing of a strap with an M8 pin of its net is a feed point. In
-run C8 these were 320 points on VDD and 330 on VSS. A copy in FN or S can
+run C9 these were 320 points on VDD and 330 on VSS. A copy in FN or S can
 always be placed so that the straps fall at these offsets of its own frame,
 because VSS lies half a pitch from VDD.
 
@@ -147,7 +97,7 @@ The specification allows 2% of static drop per rail from the bumps to the
 cells, and the tile and the top share it. The tile's own drop is at most
 1% (6.3 mV at the SS corner, 0.63 V) with the feed points above, and the
 top keeps the other 1% for its bumps, M9 straps and vias down to M8. In run
-C8 the tile's drop was 0.97% on VDD and 0.69% on VSS (estimates), within
+C9 the tile's drop was 0.97% on VDD and 0.69% on VSS (estimates), within
 its share. Those figures are estimates because most of the current is the
 RAMs', taken from their stated power, and the RAMs' Liberty has a typical
 corner only. The top's own drop adds to them in full, since the tile is fed
@@ -162,7 +112,7 @@ only at the feed points above.
 The four functional clocks are asynchronous to each other, and the tile
 contains every synchronizer between them. Each clock enters through a test
 clock mux beside its pin. The insertion delay from each clock pin to the
-tile's registers, with an ideal edge at the pin, is given below for run C8.
+tile's registers, with an ideal edge at the pin, is given below for run C9.
 The mean is the one that the hand-off budgets count from, and the least
 and greatest are the timing model's clock tree arcs (rising edge). No
 model is written for shift mode, so scan_clk has its mean only. The top
@@ -171,11 +121,11 @@ adds its own driver's delay outside the pin.
 ==========  ==========  ======  ===========================  ===========================
 Clock       Frequency   Edge    SS min / mean / max (ps)     FF min / mean / max (ps)
 ==========  ==========  ======  ===========================  ===========================
-core_clk    1.0 GHz     south   256.2 / 292.6 / 318.8        168.4 / 196.7 / 223.7
-fab_clk     1.1 GHz     north   139.7 / 155.6 / 173.9        95.8 / 109.5 / 126.6
-ts_clk      250 MHz     west    82.1 / 86.6 / 91.0           55.6 / 58.8 / 61.9
-ring_clk    100 MHz     west    89.6 / 102.7 / 112.0         59.9 / 72.0 / 80.3
-scan_clk    100 MHz     east    -- / 373.9 / --              -- / 244.0 / --
+core_clk    1.0 GHz     south   264.2 / 292.9 / 339.1        170.2 / 197.2 / 243.5
+fab_clk     1.1 GHz     north   138.8 / 157.5 / 209.0        94.4 / 111.0 / 157.3
+ts_clk      250 MHz     west    81.9 / 85.6 / 89.5           55.4 / 57.9 / 60.8
+ring_clk    100 MHz     west    89.3 / 97.7 / 106.5          59.6 / 66.8 / 74.4
+scan_clk    100 MHz     east    -- / 352.7 / --              -- / 230.1 / --
 ==========  ==========  ======  ===========================  ===========================
 
 5.2 Port budgets at the boundary
@@ -186,21 +136,21 @@ arrival of its clock at the tile's registers. The hand-off constraints give
 the same budgets against the clock at the tile's own pin. An input's latest
 arrival moves later by the SS mean insertion delay and its earliest by the
 FF mean, and an output's times move earlier by the same amounts. The
-budgets of run C8's views are listed below, in ps after the clock edge at
+budgets of run C9's views are listed below, in ps after the clock edge at
 the tile's pin.
 
 =================================  ==========  ===========  ==========  ==========
 Ports                              Clock       Budget       Max (SS)    Min (FF)
 =================================  ==========  ===========  ==========  ==========
-phy_data, phy_sync_header,         core_clk    in 350, 50   642.6       246.7
+phy_data, phy_sync_header,         core_clk    in 350, 50   642.9       247.2
 phy_valid
-rec_ready                          fab_clk     in 500, 0    655.6       109.5
-rec_data, rec_valid                fab_clk     out 450, 0   294.4       -109.5
-ts_gray                            ts_clk      in 1600, 0   1686.6      58.8
-ring_in_data, ring_in_valid        ring_clk    in 4500, 0   4602.7      72.0
-ring_out_data, ring_out_valid      ring_clk    out 4500, 0  4397.3      -72.0
-scan_in (shift mode)               scan_clk    in 3000, 0   3373.9      244.0
-scan_out (shift mode)              scan_clk    out 3000, 0  2626.1      -244.0
+rec_ready                          fab_clk     in 500, 0    657.5       111.0
+rec_data, rec_valid                fab_clk     out 450, 0   292.5       -111.0
+ts_gray                            ts_clk      in 1600, 0   1685.6      57.9
+ring_in_data, ring_in_valid        ring_clk    in 4500, 0   4597.7      66.8
+ring_out_data, ring_out_valid      ring_clk    out 4500, 0  4402.3      -66.8
+scan_in (shift mode)               scan_clk    in 3000, 0   3352.7      230.1
+scan_out (shift mode)              scan_clk    out 3000, 0  2647.3      -230.1
 =================================  ==========  ===========  ==========  ==========
 
 The figures are the hand-off constraints' set_input_delay and
@@ -216,6 +166,12 @@ clocked ports. Each reset is bounded by its domain's period from its pin to
 its synchronizer (core_rst_n 1000 ps, fab_rst_n 909 ps, ring_rst_n
 10000 ps) without a hold check, and scan_in and scan_out by the scan_clk
 period.
+
+The budgets count from the mean, so a port register clocked away from it
+takes the difference out of its port's margin. Sign-off allows 5% of the
+period. In run C9 one fab_clk port register of the record FIFO's skid
+register, skid_data[23], is clocked 47.1 ps after fab_clk's mean at SS,
+over that bar of 45.45 ps (44.9 ps at TT and 43.4 ps at FF, within it).
 
 6. Resets
 =========
@@ -247,7 +203,7 @@ of scan_clk at up to 100 MHz. Outside shift mode scan_out has no defined
 value. The RAMs are not scanned, and neither are the six registers with an
 asynchronous set or reset.
 
-The chains of run C8 are listed below, as the scan flush check traced them
+The chains of run C9 are listed below, as the scan flush check traced them
 in the final netlist. A chain that passes from one clock tree to another
 holds a DLLx1 lockup latch at the change, 10 in all. The
 scan registers have only an inverted output, so a chain with an odd number
@@ -256,25 +212,25 @@ of registers delivers the complement of what was shifted in.
 =====  =========  ==========================  =======  ========
 Chain  Registers  Ports                       Latches  Output
 =====  =========  ==========================  =======  ========
-0      1,359      scan_in[0], scan_out[0]     0        inverted
-1      1,359      scan_in[1], scan_out[1]     0        inverted
-2      1,359      scan_in[2], scan_out[2]     0        inverted
-3      1,359      scan_in[3], scan_out[3]     0        inverted
-4      1,359      scan_in[4], scan_out[4]     0        inverted
-5      1,359      scan_in[5], scan_out[5]     1        inverted
-6      1,359      scan_in[6], scan_out[6]     1        inverted
-7      1,360      scan_in[7], scan_out[7]     1        true
-8      1,359      scan_in[8], scan_out[8]     1        inverted
-9      1,359      scan_in[9], scan_out[9]     0        inverted
-10     1,359      scan_in[10], scan_out[10]   0        inverted
-11     1,359      scan_in[11], scan_out[11]   0        inverted
-12     1,359      scan_in[12], scan_out[12]   1        inverted
-13     1,359      scan_in[13], scan_out[13]   1        inverted
-14     1,359      scan_in[14], scan_out[14]   2        inverted
-15     1,360      scan_in[15], scan_out[15]   2        true
+0      1,365      scan_in[0], scan_out[0]     0        inverted
+1      1,365      scan_in[1], scan_out[1]     0        inverted
+2      1,365      scan_in[2], scan_out[2]     0        inverted
+3      1,366      scan_in[3], scan_out[3]     0        true
+4      1,365      scan_in[4], scan_out[4]     0        inverted
+5      1,365      scan_in[5], scan_out[5]     1        inverted
+6      1,366      scan_in[6], scan_out[6]     1        true
+7      1,365      scan_in[7], scan_out[7]     1        inverted
+8      1,365      scan_in[8], scan_out[8]     1        inverted
+9      1,366      scan_in[9], scan_out[9]     0        true
+10     1,365      scan_in[10], scan_out[10]   0        inverted
+11     1,365      scan_in[11], scan_out[11]   0        inverted
+12     1,366      scan_in[12], scan_out[12]   1        true
+13     1,365      scan_in[13], scan_out[13]   1        inverted
+14     1,365      scan_in[14], scan_out[14]   2        inverted
+15     1,366      scan_in[15], scan_out[15]   2        true
 =====  =========  ==========================  =======  ========
 
-A full load or unload takes 1,360 scan_clk cycles, 13.6 us at 100 MHz.
+A full load or unload takes 1,366 scan_clk cycles, 13.66 us at 100 MHz.
 
 8. Timing model
 ===============
@@ -298,7 +254,7 @@ so that the top's own drivers are not counted twice. It holds a setup and
 a hold arc from every clocked input to its clock pin, a clock-to-output arc
 for every clocked output as a table over the output load, the least and
 greatest insertion delay of each clock, and the input capacitance of every
-pin. Its area is the tile's cell area (23,265.9 um2 in run C8), not its
+pin. Its area is the tile's cell area (23,101.9 um2 in run C9), not its
 outline.
 
 8.2 Use at the top
@@ -350,22 +306,23 @@ derate, and its clock-to-output arcs take the top's 5% on the tile's whole
 insertion delay. The hand-off budgets count from the mean arrival, where
 the flat constraints take the late arrival of the reference register. Each
 of these is about 5% of the insertion delay, and two of them add up on an
-input, which gives 2 x 5% of core_clk's 293 ps at SS (run C8), or 29.3 ps.
+input, which gives 2 x 5% of core_clk's 293 ps at SS (run C9), or 29.3 ps.
 The other 11 ps cover the reference register's own offset from the mean and
-the load tables. The figures of run C8's views are listed below.
+the load tables. The figures of run C9's views are listed below.
 
 ===========  ======  ======  ===============  ===============  ================
 Port         Corner  Check   Model (ps)       Flat (ps)        Difference (ps)
 ===========  ======  ======  ===============  ===============  ================
-phy_data[0]  SS      setup   555.4            518.2            +37.2
-rec_data[0]  SS      setup   259.6            286.5            -26.9
-phy_data[0]  FF      hold    50.3             25.7             +24.6
-rec_data[0]  FF      hold    61.4             54.8             +6.6
+phy_data[0]  SS      setup   559.7            521.7            +38.0
+rec_data[0]  SS      setup   248.8            276.1            -27.3
+phy_data[0]  FF      hold    45.3             20.0             +25.3
+rec_data[0]  FF      hold    68.5             61.4             +7.1
 ===========  ======  ======  ===============  ===============  ================
 
-A positive difference means that the model is optimistic. In run C8 it
-was optimistic by up to 37 ps on input setup and 25 ps on input hold, and
-the top keeps that margin at the tile's inputs.
+A positive difference means that the model is optimistic. In run C9 it
+was optimistic by up to 38 ps on input setup and 25 ps on input hold, and
+the top keeps that margin at the tile's inputs. The setup figure is 2 ps
+inside the tolerance.
 
 9. Layout checks
 ================
@@ -373,14 +330,14 @@ the top keeps that margin at the tile's inputs.
 The tile's layout checks and what each one covers are listed below.
 
 =====================  ==========================  ==============================================
-Check                  Area covered                Result in run C8
+Check                  Area covered                Result in run C9
 =====================  ==========================  ==============================================
-Detailed router's own  the whole tile, routing      no violation after 16 passes and after
-design rules           layers M1 to M7 and vias     each of the ECO stage's routes
+Detailed router's own  the whole tile, routing      no violation after 7 passes and after
+design rules           layers M1 to M7 and vias     each of the ECO stage's two routes
 Sign-off drc           80 of the tile's 396         no marker in the judged rules
                        windows, chosen by the
                        sign-off command
-Sign-off lvs           every net and pin            passes (its net count was not read out)
+Sign-off lvs           every net and pin            passes, 0 of 136,631 nets open, 0 shorts
 Sign-off antenna       none                         not applicable in the sign-off report
 =====================  ==========================  ==============================================
 

@@ -134,6 +134,15 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 after 16 passes and after each ECO route of the fifth run
      - 19,225.8 routed (60.5%)
      - C8.rst
+   * - C9
+     - GDS and whole sign-off of this tree's RTL (exact counting, lock at once, EIEOS) from a clean checkout; SIGNOFF FAIL on fab_clk port skew only, not signed off
+     - func +8.0 (SS), sign-off
+     - 0
+     - func +5.0 (FF); shift +5.2 (FF)
+     - 0
+     - 0 after 7 passes and after each ECO route
+     - 19,062.4 routed (59.95%)
+     - C9.rst
    * - F3
      - function checks of release 1.1's patch; its bench fails on release 1.0's RTL as intended
      - --

@@ -11,7 +11,7 @@ hard macro with 16 RAM macros, and the analyzer places four copies.
 
 ![Routed tile](runs/layout.png)
 
-The picture shows the routed tile of run C8 with its standard cells
+The picture shows the routed tile of run C9 with its standard cells
 coloured by unit and its 16 RAMs outlined. The lane front ends and deskew
 logic fill the south band around the eight deskew RAMs, and the lane merge
 lies along their north edge. The framer fills the middle and the east, and
@@ -23,26 +23,43 @@ and the top-level clock and reset cells are grey.
 
 ## Status
 
-The tile of this tree is run C8: the RTL with four mends against release
-1.0's RTL, laid out from a clean checkout and signed off. The mends:
-windows formed before a lane loses lock are recorded, the COM search after
-a loss of symbol lock starts at the bit after the 16th faulty symbol, a row
-that a held COM ends is stamped from the COM's presentation, and after a
-core reset the core answers no ring request until it has seen the request
-low. The constraints also derate the RAMs' own setup and hold checks by
-10%. The bench has a test of each mend that fails on the RTL before it, and
-the function checks pass (bench, coverage 98.8% of lines and 96.7% of
+The tile of this tree is run C9, which is laid out but **not signed off**:
+one port register of fab_clk misses the sign-off port-skew bar at SS by
+1.6 ps (below). The RTL carries seven mends against release 1.0's. Windows
+formed before a lane loses lock are recorded, the COM search after a loss
+of symbol lock starts at the bit after the 16th faulty symbol, a row that a
+held COM ends is stamped from the COM's presentation, and after a core
+reset the core answers no ring request until it has seen the request low.
+Every event of a window is added to its counter at once (release 1.1's
+counting, ID release field 2), a rise of the lanes' lock acts on the
+alignment at once while a fall still acts three cycles late, and no data
+symbol of an 8b/10b ordered set is descrambled, the EIEOS's D10.2 included.
+The constraints derate the RAMs' own setup and hold checks by 10%. The
+bench has a test of each mend that fails on the RTL before it, and the
+function checks pass (bench, coverage 99.1% of lines and 97.6% of
 branches, mutants 30 of 30 and 19 of 20, CI).
 
-Run C8 was a clean-checkout `make signoff` of commit 0095ab4 through
-detailed routing (no violation after 16 passes); its ECO stage and
-everything after it ran on that routed database from commit 95f30db, with
-the stages before it held by their stamps (runs/C8.rst). On its final
-database the whole sign-off run, `make signoff SIGNOFF_ARGS=--record`,
-ended with SIGNOFF PASS (27 checks passed), and `signoff run --release`
-ended with SIGNOFF PASS (29 checks passed, lock and record included). The clock
-report at both corners, the scan flush and the four-state simulation
-passed, and every hand-off view built and passed its read-back check.
+Run C9 was a clean-checkout `make signoff` of commit f152c9c through every
+stage, the ECO stage included (runs/C9.rst). The tree differs from that
+commit in the bench, cases, model and documents, and in the design file's
+list of bench runs; a synthesis of this tree gave the same netlist byte for
+byte. On C9's final database `signoff run --record` from this tree passed
+every check but one, clocks:
+
+```
+fail port_skew/func/SS/fab_clk: 0.047095 ns (at most 0.04545), u_record_fifo/skid_data[23]$_DFFE_PP_/CLK at 0.2263, mean 0.1792; 1 of 1030 port registers over
+```
+
+The clock tree left that register on a leaf whose other loads lie 133 um
+away, and the ECO stage's clock split fed it from the leaf driver's input
+net through about 140 um of wire. The miss stands in signoff/pending; its
+mend (joining such a load to a near leaf of its clock) needs the ECO stage
+and all after it to run again. The clock report at both corners, the scan
+flush and the four-state simulation passed, and every hand-off view built
+and passed its read-back check. `signoff run --release` was not run.
+
+Run C8 (runs/C8.rst), the earlier RTL with the first four mends, signed
+off in both modes (SIGNOFF PASS in the whole run and the release run).
 
 **Release 1.0** was declared with the figures of run C7, from the flow of
 commit 2ee42b0. On run C7's final database the whole sign-off run ended
@@ -74,43 +91,43 @@ die takes about 40 GB here, and a route that the router stops on a pin
 without access point (DRT-1231) starts again from the edited database with
 that pin's net freed.
 
-`signoff/pending` is empty.
+`signoff/pending` lists the port-skew miss of run C9.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured result and the run that measured it. Run C8's figures come from
-sign-off and the clock report on the final database of the mended RTL
-(flow of commit 0095ab4 to detailed routing, and of commit 95f30db from the
-ECO stage on). C3's come from commit 2820af5. Runs are described under
+measured result and the run that measured it. Run C9's figures come from
+sign-off and the clock report on the final database of this tree's RTL
+(flow of commit f152c9c, sign-off from this tree). C3's come from commit
+2820af5. Runs are described under
 `runs/`. Figures from before detailed routing rest on estimated parasitics.
 Figures that end at a RAM pin rest on the RAMs' typical-only Liberty and
 are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 32 bytes per core cycle | 32.0 | bench `workload`, C3 and CI |
-| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass; 98.8% lines, 96.7% branches; 100% and 95% of mutants | CI of commit 1e2adee |
-| Gate-level simulation, equivalence | pass on the final netlist | gatesim, equiv and rtl pass | C8 |
-| Placed instances | about 50,000 (estimate), corrected to the RTL's 130,413 synthesized cells (specification, section 3.4) | 130,413 synthesized; 136,754 standard cells and 16 RAMs in the final database | C8 |
-| Utilization | 56% starting figure | 57.8% as defined at the floorplan in the frozen outline, 60.5% of the core less the RAMs and halos in the final database; the outline was frozen from run C2's netlist at 55.9%, and at 56% the mended netlist would need a die of 219.024 x 181.980 um, over the locked outline | C8 |
-| Outline | at most 38,764 um2, 1.2:1 | 215.568 x 179.820 um (1.199:1), 38,763.4 um2 | C8 |
-| Insertion delay (SS) | at most 350 ps on core_clk and fab_clk | core_clk mean 314.1 ps, fab_clk 177.3 ps (FF: 206.0, 119.0) | C8 |
-| core_clk skew among unscheduled registers | under 80 ps | 67.3 ps at SS, 50.6 ps at FF | C8 |
-| Scheduled offsets | RAM clock pins and token-loop registers, each within 120 ps and listed | 51 pins, -15.3 to +21.5 ps at SS, -19.6 to +23.0 ps at FF (doc/skew_table.rst) | C8 |
-| Hold buffers | under 10% of standard-cell area | 3.43% (9,046 buffers) | C8 |
-| SLVT share | at most 35% of cells | 21.8% | C8 |
-| Global routing | no overflow, signal on M1 to M7 | no overflow, 1,049,714 um | C8 |
-| Detailed routing | no violation | none after 16 passes (807,868 um), and none after each of the ECO stage's routes in its fifth run; the stage's first run ended with 83 (runs/C8.rst) | C8 |
-| LVS | clean | lvs passes (ASAP7 has no LVS deck; sign-off traces metal to pins) | C8 |
-| Setup and hold in both modes, routed | no violation | sign-off, RAM checks derated by 10%: func setup +25.9 ps (SS), func hold +2.6 ps (FF, at write-data pin wdata_in[44] of record RAM slice 2, estimate), func hold +18.3 ps (SS); shift hold +29.6 ps (SS) and +2.6 ps (FF, the same RAM pin, estimate), shift setup +868 ps | C8 |
-| Slew | at most 320 ps (Liberty) | electrical passes; every port buffered | C8 |
-| Clock-pin slew (TT) | at most 60 ps (sign-off's ASAP7 bar) | passes; worst pin 51.7 ps in the ECO stage's own extraction | C8 |
-| Port skew (sign-off's bar, 5% of the period) | fab_clk at most 45.45 ps | the clocks check passes; its figure was not read out of the report | C8 |
-| Constrained | every path between clocks bounded | passes, with the lockup latches' bound | C8 |
-| DRC | clean | no marker in the judged rules, on the 80 of 396 windows that sign-off samples on ASAP7; the router's own rules cover the whole tile (integration notes, section 9) | C8 |
-| IR drop | 1% per rail (the tile's share) | 0.97% VDD (6.13 mV, at the supply pin of deskew RAM 7, estimate), 0.69% VSS (4.34 mV) | C8 |
-| Power | -- | 190.3 mW on the workload at TT (estimate: RAM power is their stated figure) | C8 |
+| Throughput | 32 bytes per core cycle | 32.0 | bench `workload`, C3, C9 and CI |
+| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass; 99.1% lines, 97.6% branches; 100% and 95% of mutants | C9 sign-off from this tree, and CI |
+| Gate-level simulation, equivalence | pass on the final netlist | gatesim, equiv and rtl pass | C9 |
+| Placed instances | about 50,000 (estimate), corrected to the RTL's 128,456 synthesized cells (specification, section 3.4) | 128,456 synthesized; 135,323 standard cells and 16 RAMs in the final database | C9 |
+| Utilization | 56% starting figure | 57.1% as defined at the floorplan in the frozen outline, 59.95% of the core less the RAMs and halos in the final database; the outline was frozen from run C2's netlist at 55.9%, and at 56% this netlist would need a die of 217.728 x 181.170 um, over the locked outline | C9 |
+| Outline | at most 38,764 um2, 1.2:1 | 215.568 x 179.820 um (1.199:1), 38,763.4 um2 | C9 |
+| Insertion delay (SS) | at most 350 ps on core_clk and fab_clk | core_clk mean 314.5 ps, fab_clk 179.2 ps (FF: 206.5, 120.4) | C9 |
+| core_clk skew among unscheduled registers | under 80 ps | 58.5 ps at SS, 63.2 ps at FF | C9 |
+| Scheduled offsets | RAM clock pins and token-loop registers, each within 120 ps and listed | 51 pins, -11.0 to +37.5 ps at SS, -16.0 to +38.3 ps at FF (doc/skew_table.rst) | C9 |
+| Hold buffers | under 10% of standard-cell area | 3.51% (9,185 buffers) | C9 |
+| SLVT share | at most 35% of cells | 21.1% | C9 |
+| Global routing | no overflow, signal on M1 to M7 | no overflow, 1,038,941 um | C9 |
+| Detailed routing | no violation | none after 7 passes (803,131 um), and none after each of the ECO stage's two routes | C9 |
+| LVS | clean | lvs passes: 0 of 136,631 nets open, 0 shorts (ASAP7 has no LVS deck; sign-off traces metal to pins) | C9 |
+| Setup and hold in both modes, routed | no violation | sign-off, RAM checks derated by 10%: func setup +8.0 ps (SS, rec_ready to the record FIFO's skid register), func hold +5.0 ps (FF); shift hold +5.2 ps (FF), shift setup +870 ps | C9 |
+| Slew | at most 320 ps (Liberty) | electrical passes (worst 295.2 ps); every port buffered | C9 |
+| Clock-pin slew (TT) | at most 60 ps (sign-off's ASAP7 bar) | passes; worst pin 45.7 ps | C9 |
+| Port skew (sign-off's bar, 5% of the period) | fab_clk at most 45.45 ps | **fails**: 47.1 ps at SS at u_record_fifo/skid_data[23] (44.9 at TT, 43.4 at FF); core_clk 16.2 ps of 50 | C9 |
+| Constrained | every path between clocks bounded | passes, with the lockup latches' bound | C9 |
+| DRC | clean | no marker in the judged rules, on the 80 of 396 windows that sign-off samples on ASAP7; the router's own rules cover the whole tile (integration notes, section 9) | C9 |
+| IR drop | 1% per rail (the tile's share) | 0.97% VDD (6.13 mV, at the supply pin of deskew RAM 7, estimate), 0.69% VSS (4.34 mV) | C9 |
+| Power | -- | 190.5 mW on the workload at SS (estimate: RAM power is their stated figure) | C9 |
 
 CLOSES_PER_WINDOW is 2, as planned. Synthesis of the RTL gives 130,413
 cells, two and a half times the requirements' early estimate of 50,000
@@ -122,7 +139,7 @@ XOR networks (specification, section 3.4).
 
 ## RTL freeze
 
-The RTL was frozen as of run C2 and reopened for the four mends above, each
+The RTL was frozen as of run C2 and reopened for the seven mends above, each
 with a failing test. The outline stays frozen at 215.568 x 179.820 um
 (38,763.4 um2, 1.199:1), derived from run C2's netlist at 56% in the
 specification, section 7.1, and the flow takes it as given. Later RTL
@@ -139,24 +156,28 @@ The following weaknesses are known and open.
   window after a restart reaches the record builder. This holds because the
   restart follows the flush by 16 core cycles and the framer drains in 15, a
   margin of one cycle that no test exercises at its edge.
-- Func and shift hold at FF are met by 2.6 ps in run C8 (an estimate, at
-  write-data pin wdata_in[44] of record RAM slice 2, whose 50 ps hold check
-  carries the 10% derate), and func setup at SS by 25.9 ps, the tile's
-  timing alone. The ECO stage's repair aims at 5 ps of hold and ended at
-  +2.61 ps by its own extraction. Flat timing of the four copies in the top
+- The port skew of fab_clk at SS misses the sign-off bar by 1.6 ps in run
+  C9, at the record FIFO's skid register skid_data[23] (status above,
+  runs/C9.rst). The clock tree stage can leave a register on a leaf far
+  from it, and the ECO stage's split then feeds it from the leaf driver's
+  input net, whose wire can be long. Neither stage checks the distance.
+- Func setup at SS is met by 8.0 ps and func hold at FF by 5.0 ps in run
+  C9, the tile's timing alone. Flat timing of the four copies in the top
   was not run; it is the top's check.
-- The static drop on VDD is 0.97% of the 1% share in run C8, at the supply
+- The static drop on VDD is 0.97% of the 1% share in run C9, at the supply
   pin of deskew RAM 7, where the current is the RAM's stated power; the
   figure is an estimate and has 0.17 mV of margin.
-- Three of the clock tree's dummy loads (clkload77, clkload79, clkload86
-  in run C8) found no free strap pair within four rows and stay off one.
-  The flow moves the dummy loads only in the ECO stage, after routing, so
-  their 143 displaced neighbours and 578 nets were routed again there; the
-  clock tree stage leaves them where the tree builder puts them.
-- The ECO stage's routes stopped on DRT-1231 at three pins that no edit
-  touched (two scan-enable pins and a descrambler gate in run C8); each
-  costs about 15 minutes before the route starts again without that net.
-  ECO_FREE_NETS names the nets met so far.
+- Two of the clock tree's dummy loads (clkload95 and clkload97 in run C9)
+  found no free strap pair within four rows and stay off one. The flow
+  moves the dummy loads only in the ECO stage, after routing, so their
+  displaced neighbours and 535 nets were routed again there; the clock tree
+  stage leaves them where the tree builder puts them.
+- The ECO stage's routes stopped on DRT-1231 three times in run C8, at pins
+  that no edit touched; each stop costs about 15 minutes before the route
+  starts again without that net. Run C9's routes did not stop.
+- The timing model's input setup arc at phy_data[0] is optimistic by
+  38.0 ps in run C9, 2 ps inside the model check's 40 ps tolerance
+  (integration notes, section 8.3).
 - Global placement pads every cell by one site on each side. It cut the
   router's pin access from 9.8 minutes to 14 s, but not its first pass
   (18,228 violations in C4 and 35,954 in C5, against C3's 18,590), which
@@ -169,15 +190,14 @@ The following weaknesses are known and open.
   delay, because at zero delay Icarus let a register take its neighbour's
   new value behind a deeper clock branch. The simulation therefore does not
   show whether the lockup latches are needed; shift-mode timing does.
-- Run time. Run C8's stages at 8 jobs took: synthesis 328 s, floorplan
-  130, global placement 543, detailed placement 214, clock tree 434, global
-  routing 1,043, detailed routing 2,931 (16 passes), the ECO stage 5,553
-  (with one stopped route), final 459, the views about 10 minutes and
-  `signoff run` 1,790 s, about 3.9 h in all (runs/C8.rst). Used memory
-  peaked at 44.9 GB of the machine's 48.3 during the ECO stage's routes,
-  each of which passes over the whole die in a session of its own.
-  A clean-checkout run of release 1.0 with its ECO stage took 2 h 1 min on a
-  fast day and about 7 h 35 min on a slow one (runs E6 and C7).
+- Run time. Run C9's stages at 8 jobs took: synthesis 348 s, floorplan
+  153, global placement 523, detailed placement 227, clock tree 447, global
+  routing 1,185, detailed routing 3,271 at 12 threads (7 passes), the ECO
+  stage 4,393 (two rounds, no stopped route), final 459, the views about 7
+  minutes and `signoff run` 1,573 s, about 3.6 h in all (runs/C9.rst). Used
+  memory on the machine peaked at 47.4 GB of 48.3 between detailed
+  placement and the clock tree, with bench runs beside the flow, and at
+  44.5 GB during detailed routing.
 - The model and the tile can place a loss of lock apart by up to three core
   cycles. At 128b/130b rates the model loses lock at the last word of the
   fourth bad block and the tile at the word that makes it bad, which
