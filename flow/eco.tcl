@@ -190,14 +190,64 @@ proc clock_dummy_loads {block} {
   return $loads
 }
 
+# A leaf of the tree whose driver stands near the given point and that has
+# room for the given number of loads more. A leaf is a net named
+# clknet_leaf_<n>_<root> by the tree builder; one of the same root, not among
+# the nets to be split, with at most two loads more than the tree's fullest
+# leaf once joined, and whose driver is within 25 um of the point and nearer
+# than half the given distance. Returns the database net, or NULL.
+proc near_leaf {name count x y distance skip} {
+  if {![regexp {^clknet_leaf_[0-9]+_(.+)$} $name -> root]} {
+    return NULL
+  }
+  set dbu     [$::block getDbUnitsPerMicron]
+  set fullest 0
+  set best    NULL
+  set reach   [expr {min(25.0 * $dbu, $distance / 2.0)}]
+  foreach net [$::block getNets] {
+    set candidate [$net getName]
+    if {![regexp {^clknet_leaf_[0-9]+_(.+)$} $candidate -> own] || $own ne $root} {
+      continue
+    }
+    set drivers {}
+    set loads   0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } else {
+        incr loads
+      }
+    }
+    set fullest [expr {max($fullest, $loads)}]
+    if {$candidate eq $name || [lsearch -exact $skip $candidate] >= 0 || [llength $drivers] != 1} {
+      continue
+    }
+    lassign [[lindex $drivers 0] getAvgXY] found lx ly
+    set gap [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$gap <= $reach} {
+      set reach $gap
+      set best  [list $net $loads]
+    }
+  }
+  if {$best eq "NULL" || [lindex $best 1] + $count > $fullest + 2} {
+    return NULL
+  }
+  return [lindex $best 0]
+}
+
 # A clock net with a pin over the limit less the margin is split in two along
 # the longer side of its loads' bounding box, where the two parts spread
-# least about their means. The part farther from the driver gets a copy of
-# the driver, fed from the driver's own input net, at its centroid, which then
-# stands under the nearest strap pair, as the tree's own drivers do. Only
-# this net, the new one and the driver's input net are routed again. In run
-# C5 one fab_clk leaf drove 11 registers across 155 um and read 73.1 ps at
-# two of them.
+# least about their means. The part farther from the driver joins a leaf of
+# the same tree near it (near_leaf), if there is one. Otherwise it gets a
+# copy of the driver, fed from the driver's own input net, at its centroid,
+# which then stands under the nearest strap pair, as the tree's own drivers
+# do. Only the nets whose pins change are routed again. In run C5 one fab_clk
+# leaf drove 11 registers across 155 um and read 73.1 ps at two of them. In
+# run C9 a register 133 um from its leaf's driver got a copy of that driver
+# beside it: the copy's input net then ran 140 um from the level above, and
+# the register's clock arrived 47.1 ps after the mean of the fab_clk port
+# registers at the slow corner, over sign-off's port-skew bar, while the
+# leaves of the same tree beside it gave their loads arrivals near the mean.
 proc split_clock_nets {slews} {
   set block $::block
   set dbu   [$block getDbUnitsPerMicron]
@@ -277,6 +327,18 @@ proc split_clock_nets {slews} {
     set pins {}
     foreach load $group {
       lappend pins [lindex $load 0]
+    }
+    set leaf [near_leaf $name [llength $pins] $cx $cy $far_distance [dict keys $nets]]
+    if {$leaf ne "NULL"} {
+      foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      puts [format "eco: clock net %s, %d loads over %.1f x %.1f um, %d over the limit: %d of them join %s, %.1f um from their own driver" \
+              $name [llength $loads] [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] \
+              [llength $over] [llength $pins] [$leaf getName] [expr {double($far_distance) / $dbu}]]
+      continue
     }
     # The new buffer copies the driver: it takes its input from the driver's
     # own input net and drives the far part alone, so that those loads keep
