@@ -51,11 +51,11 @@ Constraints     on the netlist                   an object that they name is not
                                                  read stops on an error
 ==============  ===============================  ==============================================
 
-The views of run C9 were built from that run's final database (flow
-commit f152c9c), whose detailed routing ended with no violation and whose
-whole sign-off runs are recorded in run C9's record. That tile does not
-sign off, because one port register of fab_clk misses the port-skew bar
-(section 5.2). Every figure below that comes from a run names it.
+The views of run C10 were built from that run's final database, whose
+detailed routing ended with no violation and whose whole and release
+sign-off runs are recorded in run C10's record. Run C10 took run C9's
+routed database (flow commit f152c9c) through the ECO stage of this flow
+again. Every figure below that comes from a run names it.
 
 .. include:: pin_table.rst
 
@@ -66,7 +66,7 @@ sign off, because one port register of fab_clk misses the port-skew bar
 ---------------
 
 The supply pins are the tile's VDD and VSS straps on M8, 1.6 um wide and
-running the full width of the tile. In run C9's abstract each net has two
+running the full width of the tile. In run C10's abstract each net has two
 straps in every 10.8 um, at a pitch of 5.4 um per net (32 VDD and 33 VSS
 straps, section 3). The straps are 1.6 um wide and 1.1 um apart, so VDD and
 VSS alternate every 2.7 um.
@@ -77,7 +77,7 @@ VSS alternate every 2.7 um.
 The top feeds the M8 pins from M9 straps that cross them. The tile's drop
 is computed with the M9 straps below, placed in each copy's own frame, and
 every crossing of a strap with an M8 pin of its net is a feed point. In
-run C9 these were 320 points on VDD and 330 on VSS. A copy in FN or S can
+run C10 these were 320 points on VDD and 330 on VSS. A copy in FN or S can
 always be placed so that the straps fall at these offsets of its own frame,
 because VSS lies half a pitch from VDD.
 
@@ -97,7 +97,7 @@ The specification allows 2% of static drop per rail from the bumps to the
 cells, and the tile and the top share it. The tile's own drop is at most
 1% (6.3 mV at the SS corner, 0.63 V) with the feed points above, and the
 top keeps the other 1% for its bumps, M9 straps and vias down to M8. In run
-C9 the tile's drop was 0.97% on VDD and 0.69% on VSS (estimates), within
+C10 the tile's drop was 0.97% on VDD and 0.69% on VSS (estimates), within
 its share. Those figures are estimates because most of the current is the
 RAMs', taken from their stated power, and the RAMs' Liberty has a typical
 corner only. The top's own drop adds to them in full, since the tile is fed
@@ -112,7 +112,7 @@ only at the feed points above.
 The four functional clocks are asynchronous to each other, and the tile
 contains every synchronizer between them. Each clock enters through a test
 clock mux beside its pin. The insertion delay from each clock pin to the
-tile's registers, with an ideal edge at the pin, is given below for run C9.
+tile's registers, with an ideal edge at the pin, is given below for run C10.
 The mean is the one that the hand-off budgets count from, and the least
 and greatest are the timing model's clock tree arcs (rising edge). No
 model is written for shift mode, so scan_clk has its mean only. The top
@@ -121,11 +121,11 @@ adds its own driver's delay outside the pin.
 ==========  ==========  ======  ===========================  ===========================
 Clock       Frequency   Edge    SS min / mean / max (ps)     FF min / mean / max (ps)
 ==========  ==========  ======  ===========================  ===========================
-core_clk    1.0 GHz     south   264.2 / 292.9 / 339.1        170.2 / 197.2 / 243.5
-fab_clk     1.1 GHz     north   138.8 / 157.5 / 209.0        94.4 / 111.0 / 157.3
+core_clk    1.0 GHz     south   264.2 / 293.0 / 339.0        170.2 / 197.2 / 243.4
+fab_clk     1.1 GHz     north   138.8 / 155.6 / 172.4        94.4 / 109.4 / 125.2
 ts_clk      250 MHz     west    81.9 / 85.6 / 89.5           55.4 / 57.9 / 60.8
-ring_clk    100 MHz     west    89.3 / 97.7 / 106.5          59.6 / 66.8 / 74.4
-scan_clk    100 MHz     east    -- / 352.7 / --              -- / 230.1 / --
+ring_clk    100 MHz     west    89.2 / 97.8 / 107.0          59.6 / 66.9 / 74.9
+scan_clk    100 MHz     east    -- / 352.6 / --              -- / 230.0 / --
 ==========  ==========  ======  ===========================  ===========================
 
 5.2 Port budgets at the boundary
@@ -136,7 +136,7 @@ arrival of its clock at the tile's registers. The hand-off constraints give
 the same budgets against the clock at the tile's own pin. An input's latest
 arrival moves later by the SS mean insertion delay and its earliest by the
 FF mean, and an output's times move earlier by the same amounts. The
-budgets of run C9's views are listed below, in ps after the clock edge at
+budgets of run C10's views are listed below, in ps after the clock edge at
 the tile's pin.
 
 =================================  ==========  ===========  ==========  ==========
@@ -144,13 +144,13 @@ Ports                              Clock       Budget       Max (SS)    Min (FF)
 =================================  ==========  ===========  ==========  ==========
 phy_data, phy_sync_header,         core_clk    in 350, 50   642.9       247.2
 phy_valid
-rec_ready                          fab_clk     in 500, 0    657.5       111.0
-rec_data, rec_valid                fab_clk     out 450, 0   292.5       -111.0
+rec_ready                          fab_clk     in 500, 0    655.6       109.4
+rec_data, rec_valid                fab_clk     out 450, 0   294.4       -109.4
 ts_gray                            ts_clk      in 1600, 0   1685.6      57.9
-ring_in_data, ring_in_valid        ring_clk    in 4500, 0   4597.7      66.8
-ring_out_data, ring_out_valid      ring_clk    out 4500, 0  4402.3      -66.8
-scan_in (shift mode)               scan_clk    in 3000, 0   3352.7      230.1
-scan_out (shift mode)              scan_clk    out 3000, 0  2647.3      -230.1
+ring_in_data, ring_in_valid        ring_clk    in 4500, 0   4597.8      66.9
+ring_out_data, ring_out_valid      ring_clk    out 4500, 0  4402.2      -66.9
+scan_in (shift mode)               scan_clk    in 3000, 0   3352.6      230.0
+scan_out (shift mode)              scan_clk    out 3000, 0  2647.4      -230.0
 =================================  ==========  ===========  ==========  ==========
 
 The figures are the hand-off constraints' set_input_delay and
@@ -169,9 +169,9 @@ period.
 
 The budgets count from the mean, so a port register clocked away from it
 takes the difference out of its port's margin. Sign-off allows 5% of the
-period. In run C9 one fab_clk port register of the record FIFO's skid
-register, skid_data[23], is clocked 47.1 ps after fab_clk's mean at SS,
-over that bar of 45.45 ps (44.9 ps at TT and 43.4 ps at FF, within it).
+period. In run C10 the fab_clk port register farthest from its mean is
+12.9 ps from it at SS (13.0 ps at FF), against that bar of 45.45 ps, and
+the core_clk one 16.1 ps, against 50 ps.
 
 6. Resets
 =========
@@ -203,7 +203,7 @@ of scan_clk at up to 100 MHz. Outside shift mode scan_out has no defined
 value. The RAMs are not scanned, and neither are the six registers with an
 asynchronous set or reset.
 
-The chains of run C9 are listed below, as the scan flush check traced them
+The chains of run C10 are listed below, as the scan flush check traced them
 in the final netlist. A chain that passes from one clock tree to another
 holds a DLLx1 lockup latch at the change, 10 in all. The
 scan registers have only an inverted output, so a chain with an odd number
@@ -254,7 +254,7 @@ so that the top's own drivers are not counted twice. It holds a setup and
 a hold arc from every clocked input to its clock pin, a clock-to-output arc
 for every clocked output as a table over the output load, the least and
 greatest insertion delay of each clock, and the input capacitance of every
-pin. Its area is the tile's cell area (23,101.9 um2 in run C9), not its
+pin. Its area is the tile's cell area (23,100.2 um2 in run C10), not its
 outline.
 
 8.2 Use at the top
@@ -306,23 +306,23 @@ derate, and its clock-to-output arcs take the top's 5% on the tile's whole
 insertion delay. The hand-off budgets count from the mean arrival, where
 the flat constraints take the late arrival of the reference register. Each
 of these is about 5% of the insertion delay, and two of them add up on an
-input, which gives 2 x 5% of core_clk's 293 ps at SS (run C9), or 29.3 ps.
+input, which gives 2 x 5% of core_clk's 293 ps at SS (run C10), or 29.3 ps.
 The other 11 ps cover the reference register's own offset from the mean and
-the load tables. The figures of run C9's views are listed below.
+the load tables. The figures of run C10's views are listed below.
 
 ===========  ======  ======  ===============  ===============  ================
 Port         Corner  Check   Model (ps)       Flat (ps)        Difference (ps)
 ===========  ======  ======  ===============  ===============  ================
-phy_data[0]  SS      setup   559.7            521.7            +38.0
-rec_data[0]  SS      setup   248.8            276.1            -27.3
-phy_data[0]  FF      hold    45.3             20.0             +25.3
-rec_data[0]  FF      hold    68.5             61.4             +7.1
+phy_data[0]  SS      setup   559.6            521.3            +38.3
+rec_data[0]  SS      setup   247.4            274.3            -26.9
+phy_data[0]  FF      hold    45.4             20.1             +25.2
+rec_data[0]  FF      hold    69.8             62.4             +7.3
 ===========  ======  ======  ===============  ===============  ================
 
-A positive difference means that the model is optimistic. In run C9 it
-was optimistic by up to 38 ps on input setup and 25 ps on input hold, and
-the top keeps that margin at the tile's inputs. The setup figure is 2 ps
-inside the tolerance.
+A positive difference means that the model is optimistic. In run C10 it
+was optimistic by up to 38.3 ps on input setup and 25.2 ps on input hold,
+and the top keeps that margin at the tile's inputs. The setup figure is
+1.7 ps inside the tolerance.
 
 9. Layout checks
 ================
@@ -330,14 +330,14 @@ inside the tolerance.
 The tile's layout checks and what each one covers are listed below.
 
 =====================  ==========================  ==============================================
-Check                  Area covered                Result in run C9
+Check                  Area covered                Result in run C10
 =====================  ==========================  ==============================================
 Detailed router's own  the whole tile, routing      no violation after 7 passes and after
 design rules           layers M1 to M7 and vias     each of the ECO stage's two routes
 Sign-off drc           80 of the tile's 396         no marker in the judged rules
                        windows, chosen by the
                        sign-off command
-Sign-off lvs           every net and pin            passes, 0 of 136,631 nets open, 0 shorts
+Sign-off lvs           every net and pin            passes, 0 of 136,612 nets open, 0 shorts
 Sign-off antenna       none                         not applicable in the sign-off report
 =====================  ==========================  ==============================================
 

@@ -165,3 +165,6 @@ chains (1,365 or 1,366 registers, 10 lockup latches) in 1,466 cycles, and
 the four-state simulation passed. The model check passed with the input
 setup difference at +38.0 ps of its 40 ps tolerance. ``signoff run
 --release`` was not run, since the run does not sign off.
+
+Run C10 took this run's routed database through the ECO stage again with
+the far load joined to a near leaf, and signs off (runs/C10.rst).

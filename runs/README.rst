@@ -143,6 +143,15 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 after 7 passes and after each ECO route
      - 19,062.4 routed (59.95%)
      - C9.rst
+   * - C10
+     - signed off (whole run and release): run C9's routed database through the ECO stage again, a far clock load joined to a near leaf of its tree; fab_clk port skew 12.9 ps
+     - func +8.4 (SS), sign-off
+     - 0
+     - func +5.0 (FF); shift +5.2 (FF)
+     - 0
+     - 0 after each ECO route
+     - 19,060.7 routed (59.95%)
+     - C10.rst
    * - F3
      - function checks of release 1.1's patch; its bench fails on release 1.0's RTL as intended
      - --
