@@ -5,9 +5,7 @@
 
 module lane_deskew
   import pcie_rx_pkg::*;
-#(
-  parameter int LANE = 0
-) (
+(
   input  logic        clk,
   input  logic        rst,
   input  logic        in_valid,
@@ -147,21 +145,19 @@ module lane_deskew
   // SKP rows ahead of the read data
   // --------------------------------------------------------------------------
 
-  // Lane 0 is in use at every width, so its copy of the SKP marker flags
-  // tells the merge one cycle early that a row carries a SKP ordered set.
-  if (LANE == 0) begin : gen_skp_map
-    logic [63:0] skp_map;
+  // Every lane keeps a copy of its SKP marker flags, so that the merge
+  // learns from registers, in the cycle that the row is read, that a lane of
+  // the row carries a SKP ordered set. Any lane in use may be the one whose
+  // set is missing on the others.
+  logic [63:0] skp_map;
 
-    always_ff @(posedge clk) begin
-      if (write_enable) begin
-        skp_map[write_pointer] <= write_flags[WORD_MARKER_LSB +: 2] == MARK_SKP;
-      end
-      if (read_enable) begin
-        row_skp <= skp_map[read_address];
-      end
+  always_ff @(posedge clk) begin
+    if (write_enable) begin
+      skp_map[write_pointer] <= write_flags[WORD_MARKER_LSB +: 2] == MARK_SKP;
     end
-  end else begin : gen_no_skp_map
-    assign row_skp = 1'b0;
+    if (read_enable) begin
+      row_skp <= skp_map[read_address];
+    end
   end
 
 endmodule

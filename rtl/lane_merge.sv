@@ -15,7 +15,7 @@ module lane_merge
   input  logic [63:0]  timebase,
   input  logic         presented,
   input  logic         row_valid,
-  input  logic         row_skp,
+  input  logic [7:0]   row_skp,
   input  logic         row_mismatch,
   input  logic         aligned,
   input  logic [511:0] row_data,
@@ -86,9 +86,14 @@ module lane_merge
   logic [2:0] phase;
   logic       row_eios;
   logic       row_padded;
+  logic       row_skp_any;
 
-  // Row flags, lane 0 being in use at every width
+  // Row flags of the lanes in use. Lane 0 is in use at every width. A row
+  // whose lanes do not all carry the SKP marker fails the marker check, but
+  // the window before it must still end there (section 7.3 of the interface
+  // specification), so a SKP on any lane in use ends it.
   always_comb begin
+    row_skp_any = |(row_skp & in_use);
     row_eios   = row_data[32 + WORD_EIOS];
     row_padded = row_data[32 + WORD_PADDED];
     for (int lane = 1; lane < 8; lane++) begin
@@ -106,7 +111,7 @@ module lane_merge
     timeout  = idle_expired & ~row_valid;
 
     end_window   = (fill != 4'd0) &
-                   (complete | last_skp | last_eios | (accept & row_skp) | timeout | flush_req);
+                   (complete | last_skp | last_eios | (accept & row_skp_any) | timeout | flush_req);
     emit         = end_window & ~drop & ~frozen;
     final_window = last_eios | timeout | flush_req;
 
@@ -134,7 +139,7 @@ module lane_merge
 
       if (accept) begin
         fill      <= {1'b0, phase} + 4'd1;
-        last_skp  <= row_skp;
+        last_skp  <= row_skp_any;
         last_eios <= row_eios;
       end else if (emit || drop) begin
         fill      <= 4'd0;

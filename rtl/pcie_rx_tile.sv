@@ -147,10 +147,7 @@ module pcie_rx_tile
   logic [7:0]   status_locked;
   logic [23:0]  status_errors;
   logic [7:0]   status_slips;
-  // Only lane 0 reports SKP rows
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]   lane_row_skp;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar lane = 0; lane < 8; lane++) begin : gen_lane
     logic lane_clock;
@@ -182,7 +179,7 @@ module pcie_rx_tile
       .slip             (lane_slip[lane])
     );
 
-    lane_deskew #(.LANE(lane)) u_deskew (
+    lane_deskew u_deskew (
       .clk            (lane_clock),
       .rst            (core_rst),
       .in_valid       (word_valid[lane]),
@@ -259,7 +256,7 @@ module pcie_rx_tile
     .timebase     (timebase),
     .presented    (word_presented),
     .row_valid    (row_valid),
-    .row_skp      (lane_row_skp[0]),
+    .row_skp      (lane_row_skp),
     .row_mismatch (row_mismatch),
     .aligned      (aligned),
     .row_data     (row_data),
