@@ -509,7 +509,12 @@ def front_end_128b(words, counters, logical_lane, rate):
 # -----------------------------------------------------------------------------
 
 def align(lanes, lock_events, guard=24):
-    """lanes: per logical lane, [LaneWord]. Return (rows, deskew error cycles, restarts).
+    """lanes: per logical lane, [LaneWord]. Return (rows, deskew error cycles,
+    restarts, aligned at the end).
+
+    A restart is (cycle, rows before it). The rows that a cycle completes ahead
+    of a failed marker check come before the restart that the check makes,
+    although they share its cycle.
 
     lock_events: per logical lane, [(cycle, locked)] or [(cycle, locked, on_marker)],
     on_marker being true when the word that completes the lock is a marker.
@@ -560,7 +565,7 @@ def align(lanes, lock_events, guard=24):
                 locked[lane] = locked_now
                 if not locked_now:
                     if aligned:
-                        restarts.append(cycle)
+                        restarts.append((cycle, len(rows)))
                     restart()
                     all_locked_cycle = None
                     returning = True
@@ -612,7 +617,7 @@ def align(lanes, lock_events, guard=24):
             markers = {word.marker for word in row}
             if markers != {0} and len(markers) > 1:
                 deskew_errors.append(cycle)
-                restarts.append(cycle)
+                restarts.append((cycle, len(rows)))
                 restart()
                 break
             rows.append((max(word.cycle for word in row), row))
@@ -649,7 +654,8 @@ class Window:
 
 
 def form_windows(rows, restarts, width, timeout_guard=48):
-    """Split aligned rows into windows. Return windows in order."""
+    """Split aligned rows into windows at the restarts that align gives.
+    Return windows in order."""
     per_window = 8 // width
     windows = []
     current = []
@@ -665,26 +671,30 @@ def form_windows(rows, restarts, width, timeout_guard=48):
             windows.append(window)
         current = []
 
-    for cycle, row in rows:
-        while restart_set and restart_set[0] <= cycle:
-            restart = restart_set.pop(0)
-            finish(False, restart)
-            if windows and windows[-1].ready_cycle is None:
-                windows[-1].successor = False
-                windows[-1].ready_cycle = restart
-
-        # Idle timeout, for a partly filled window and for a full one that
-        # waits for its successor alike
+    # Idle timeout up to a row or a restart, for a partly filled window and
+    # for a full one that waits for its successor alike
+    def idle_until(now):
         waiting = not current and windows and windows[-1].ready_cycle is None
         if (current or waiting) and last_cycle is not None:
-            gap = cycle - last_cycle
+            gap = now - last_cycle
             if abs(gap - IDLE_TIMEOUT) < timeout_guard:
-                raise AmbiguousTiming(f"row gap of {gap} cycles at {cycle}")
+                raise AmbiguousTiming(f"row gap of {gap} cycles at {now}")
             if gap > IDLE_TIMEOUT and current:
                 finish(False, last_cycle + IDLE_TIMEOUT)
             elif gap > IDLE_TIMEOUT:
                 windows[-1].successor = False
                 windows[-1].ready_cycle = last_cycle + IDLE_TIMEOUT
+
+    for index, (cycle, row) in enumerate(rows):
+        while restart_set and restart_set[0][1] <= index:
+            restart = restart_set.pop(0)[0]
+            idle_until(restart)
+            finish(False, restart)
+            if windows and windows[-1].ready_cycle is None:
+                windows[-1].successor = False
+                windows[-1].ready_cycle = restart
+
+        idle_until(cycle)
         if not current and windows and windows[-1].ready_cycle is None:
             windows[-1].ready_cycle = cycle
         last_cycle = cycle
@@ -994,10 +1004,13 @@ class Result:
 
 
 class Record:
-    def __init__(self, window, value, group):
+    """A record the tile offers. loose: the deskew error bit may be either."""
+
+    def __init__(self, window, value, group, loose=False):
         self.window = window
         self.value = value
         self.group = group
+        self.loose = loose
         self.cycle = window.first_cycle
 
 
@@ -1190,12 +1203,19 @@ def _run_segment(lines, config, start, end, last, end_cycle, result, closes_per_
     for window_index, position in marks:
         result.counter_events["FRAMING_ERRORS"].append(windows[window_index].last_cycle)
 
+    # A deskew error sets the bit of the first record offered after it. A
+    # window's record is offered no earlier than the window is ready: when
+    # the first row of its successor comes, or the timeout or restart that
+    # finishes it. The specification does not say how much later, so the
+    # model takes the time the successor is ready, which is after the
+    # successor ends, plus WRITE_LATENCY as the bound.
+    # An error within those bounds goes to this record or to the next, and
+    # both bits may be either (loose); the next record must then be offered
+    # after the error.
     deskew_queue = sorted(deskew_errors)
-    for window in windows:
+    open_error = None
+    for index, window in enumerate(windows):
         window.closes.sort(key=lambda c: c.position)
-        while deskew_queue and deskew_queue[0] <= window.last_cycle:
-            deskew_queue.pop(0)
-            pending_deskew = True
         if len(window.closes) > closes_per_window:
             result.counter_events["CLOSE_OVERFLOWS"].append(window.last_cycle)
             pending_overflow = True
@@ -1203,14 +1223,33 @@ def _run_segment(lines, config, start, end, last, end_cycle, result, closes_per_
             result.windows.append(window)
             continue
         window.dropped = False
-        value = _record_value(window, config, pending_overflow, pending_deskew,
+        first = window.ready_cycle
+        last = first
+        if window.successor and index + 1 < len(windows):
+            last = max(first, windows[index + 1].ready_cycle)
+        last += WRITE_LATENCY
+        while deskew_queue and deskew_queue[0] <= first:
+            deskew_queue.pop(0)
+            pending_deskew = True
+        loose = open_error is not None
+        if open_error is not None and open_error > first:
+            raise AmbiguousTiming(f"deskew error at {open_error} near the records of two "
+                                  f"windows")
+        open_error = None
+        if deskew_queue and deskew_queue[0] <= last:
+            open_error = deskew_queue.pop(0)
+            loose = True
+        loose = loose and not pending_deskew
+        value = _record_value(window, config, pending_overflow, pending_deskew or loose,
                               closes_per_window)
         pending_overflow = False
         pending_deskew = False
         result.windows.append(window)
-        result.records.append(Record(window, value, window.group))
+        result.records.append(Record(window, value, window.group, loose))
     if deskew_queue:
         pending_deskew = True
+    if open_error is not None:
+        raise AmbiguousTiming(f"deskew error at {open_error} near the last record of a segment")
     result.aligned = aligned
     result.segments.append((start, end, config.value, len(windows)))
     return pending_overflow, pending_deskew

@@ -503,8 +503,19 @@ module pcie_rx_tile_tb;
     return notes;
   endfunction
 
-  function automatic bit record_matches(logic [511:0] got, logic [511:0] expected);
-    return got[383:0] === expected[383:0] && got[511:448] === expected[511:448];
+  // record_info bit 0 marks a record whose deskew error bit (header bit 12)
+  // may be either: the error falls between the earliest and the latest time
+  // that the record, or the one before it, can be offered.
+  localparam int DESKEW_BIT = 448 + 12;
+
+  function automatic bit record_matches(logic [511:0] got, logic [511:0] expected,
+                                        bit loose_deskew);
+    logic [511:0] mask;
+    mask = '1;
+    mask[447:384] = '0;
+    if (loose_deskew)
+      mask[DESKEW_BIT] = 1'b0;
+    return (got & mask) === (expected & mask);
   endfunction
 
   task automatic report_mismatch(int index, logic [511:0] got, logic [511:0] expected);
@@ -558,7 +569,7 @@ module pcie_rx_tile_tb;
         fail_now($sformatf("record received beyond the %0d expected: %h", record_count, got));
         return;
       end
-      if (record_matches(got, records[expected_index]))
+      if (record_matches(got, records[expected_index], record_info[expected_index][0]))
         break;
       if (record_info[expected_index][31:24] == 8'd1 && skipped_from < 0) begin
         last = group_run_end(expected_index);
@@ -943,7 +954,7 @@ module pcie_rx_tile_tb;
 
     for (int i = 0; i < record_count; i++) begin
       record_taken[i] = 1'b0;
-      if (record_info[i][31:24] > 8'd1 || record_info[i][23:0] != 24'd0)
+      if (record_info[i][31:24] > 8'd1 || record_info[i][23:1] != 23'd0)
         fail_now($sformatf("record_info line %0d has group %0d and low bits %h", i,
                            record_info[i][31:24], record_info[i][23:0]));
       if (record_info[i][31:24] == 8'd0)

@@ -233,7 +233,7 @@ class Case:
         with open(folder / "record_info.hex", "w") as handle:
             handle.write(banner + "\n")
             for record in self.result.records:
-                handle.write(f"{record.cycle:08x}{record.group:02x}000000\n")
+                handle.write(f"{record.cycle:08x}{record.group:02x}{int(record.loose):06x}\n")
         return len(lines), len(self.steps), len(self.result.records)
 
 
@@ -489,7 +489,7 @@ def eios_at_word_start(link):
 
 
 def place_8b10b(case, link, start, spacing, prefixes, skews=None, reversed_lanes=False,
-                positive=(), faster=None, fillers=None, pauses=()):
+                positive=(), faster=None, fillers=None, pauses=(), lane_pauses=None):
     """Encode every lane and put its words on the pins; return the last cycle.
 
     faster: (symbol index of every logical lane, spacing). Each lane's words
@@ -501,7 +501,8 @@ def place_8b10b(case, link, start, spacing, prefixes, skews=None, reversed_lanes
     off their earlier boundary.
 
     pauses: (symbol, cycles) pairs. Valid stays low for that many cycles after
-    the word that carries the last bit of the lane's symbol."""
+    the word that carries the last bit of the lane's symbol. lane_pauses: more
+    such pairs, per logical lane."""
     last = 0
     for physical in range(link.width):
         logical = link.width - 1 - physical if reversed_lanes else physical
@@ -519,7 +520,7 @@ def place_8b10b(case, link, start, spacing, prefixes, skews=None, reversed_lanes
         cycles = enc.word_cycles(split, start + skew, spacing)
         if split < len(words):
             cycles += enc.word_cycles(len(words) - split, cycles[-1] + faster[1], faster[1])
-        for symbol, length in pauses:
+        for symbol, length in sorted(list(pauses) + (lane_pauses or {}).get(logical, [])):
             word = (len(prefixes[physical]) + 10 * symbol + 9) // 32
             shift = cycles[word] + 1 + length - cycles[word + 1]
             cycles[word + 1:] = [cycle + shift for cycle in cycles[word + 1:]]
@@ -600,7 +601,8 @@ def held_skp_x8_traffic(filler):
 
 def case_gen1_x1():
     case = Case("gen1_x1", "2.5 GT/s x1 then x8, SKP sets of one to five, held COMs, EIOS, "
-                           "EIEOS at 5 and 2.5 GT/s, SKP set right after lock")
+                           "EIEOS at 5 and 2.5 GT/s, SKP set right after lock, SKP set "
+                           "missing on some lanes")
     rate = 2.5
 
     # A held COM must be the last symbol to end in its PHY word, so that the
@@ -637,9 +639,12 @@ def case_gen1_x1():
                                         more_packets, [700])
     sections, last = lock_marker_sections(case, LOCK_SECTIONS_8B10B, last,
                                           enc.rng_for(case.name + ":lock"), more_packets, [1200])
+    lone_start = last + 300
+    lone_framing, lone_events, last = lone_skp_sections(
+        case, LONE_SKP_8B10B, last, enc.rng_for(case.name + ":lone_skp"), more_packets, [1500])
 
     case.decode()
-    case.expect_packets(packets + more_packets)
+    case.expect_packets(packets + more_packets, framing_errors=lone_framing)
     check_eieos_sections(case, eieos_ranges)
     check_lock_marker(case, sections)
     last_record = [r for r in case.result.records if r.cycle < x8_change][-1]
@@ -652,7 +657,9 @@ def case_gen1_x1():
     cycle = case.read_lanes(cycle, [0])
     case.read(cycle, ADDRESS_STATUS, case.result.status(), mask=0xEFF)
     case.end(cycle + 300)
-    check_counters(case, LCRC_ERRORS=0, FRAMING_ERRORS=0, CLOSE_OVERFLOWS=0, DESKEW_ERRORS=0)
+    check_counters(case, LCRC_ERRORS=0, FRAMING_ERRORS=lone_framing, CLOSE_OVERFLOWS=0,
+                   DESKEW_ERRORS=lone_events)
+    assert case.result.counter("DESKEW_ERRORS", at=lone_start) == 0
     return case
 
 
@@ -682,10 +689,11 @@ def prefixes_for_run(link, reversed_lanes=False, offset=5, phases=None):
 
 
 def place_8b10b_run(case, link, start, spacing, skews=None, reversed_lanes=False, offset=5,
-                    phases=None, positive=(), faster=None, fillers=None, pauses=()):
+                    phases=None, positive=(), faster=None, fillers=None, pauses=(),
+                    lane_pauses=None):
     prefixes = prefixes_for_run(link, reversed_lanes, offset, phases)
     return place_8b10b(case, link, start, spacing, prefixes, skews, reversed_lanes, positive,
-                       faster, fillers, pauses)
+                       faster, fillers, pauses, lane_pauses)
 
 
 # -----------------------------------------------------------------------------
@@ -844,7 +852,8 @@ def skp_lengths(rng, width, low=4, high=20):
 
 
 def case_gen3_x1_skp():
-    case = Case("gen3_x1_skp", "8 GT/s x1 then x2, SKP sets of 8 to 24 symbols")
+    case = Case("gen3_x1_skp", "8 GT/s x1 then x2, SKP sets of 8 to 24 symbols, then SKP sets "
+                               "missing on some lanes at 16 and 8 GT/s")
     rng = enc.rng_for(case.name)
     loss_rng = enc.rng_for(case.name + ":lock_loss")
     rate = 8
@@ -909,11 +918,15 @@ def case_gen3_x1_skp():
     last = place_128b(case, ahead, change + CONTROL_SETTLE, spacing=4.0625, skews=[0, 3])
     last = place_128b(case, rest, last + 20)
 
+    lone_start = last + 300
+    lone_framing, lone_events, last = lone_skp_sections_128b(
+        case, LONE_SKP_128B, last, enc.rng_for(case.name + ":lone_skp"), packets, [1500])
+
     # The bad blocks are descrambled as data. At x1 the first of their bytes
     # is a token and a framing error, and the framer skips the rest. At x2
     # every byte of lane 1 follows an ordered-set byte of lane 0, so each of
     # its 16 bytes in a window is a token and a framing error.
-    framing = 1 + 3 * 16
+    framing = 1 + 3 * 16 + lone_framing
     case.decode()
     case.expect_packets(packets, framing_errors=framing)
     closing = [r for r in case.result.records if r.window.closes
@@ -927,7 +940,8 @@ def case_gen3_x1_skp():
     case.read(cycle, ADDRESS_STATUS, case.result.status())
     case.end(cycle + 300)
     check_counters(case, LCRC_ERRORS=0, FRAMING_ERRORS=framing, CLOSE_OVERFLOWS=0,
-                   DESKEW_ERRORS=0)
+                   DESKEW_ERRORS=lone_events)
+    assert case.result.counter("DESKEW_ERRORS", at=lone_start) == 0
     return case
 
 
@@ -2460,6 +2474,247 @@ def check_lock_marker(case, sections):
             assert all(word.skp for word in first), rate
         assert not any(window.dropped for window in case.result.windows
                        if start <= window.last_cycle <= last)
+
+
+# -----------------------------------------------------------------------------
+# Runs 2 and 5, last parts: a SKP set missing on some lanes
+# -----------------------------------------------------------------------------
+
+# A SKP set that reaches only some lanes, its COM and SKP symbols (or its
+# block) absent on the others, whose data comes straight on. The row of the
+# lanes' SKP markers fails the marker check, so a deskew error follows, and
+# the next SKP set on every lane aligns the lanes again. The window before
+# that row is complete and recorded, finished as if padding followed it, and
+# only the window that the row starts is discarded (interface specification,
+# sections 6, 7.3 and 8). Each event names the physical lanes without the
+# set, the rows that the window before the marker row holds (0 to 3), and
+# what ends in that window: "end", the END of a TLP that began in the window
+# before it; "open", a TLP whose END never comes, abandoned there with a
+# framing error; "idle", idle data only.
+LONE_SKP_8B10B = [
+    (2.5, 2, False, [0, 3], [((0,), 1, "end"), ((0,), 2, "end"), ((0,), 3, "end"),
+                             ((0,), 1, "open"), ((0,), 2, "open"), ((0,), 3, "open"),
+                             ((0,), 2, "idle"), ((0,), 0, "idle"), ((1,), 2, "end"),
+                             ((1,), 3, "open")]),
+    (2.5, 4, True, [0, 2, 5, 1], [((0,), 1, "end"), ((0,), 1, "open"), ((3,), 1, "end"),
+                                  ((0, 2), 1, "end"), ((1, 2, 3), 1, "open")]),
+    (5, 2, True, [0, 4], [((0,), 1, "end"), ((0,), 2, "open"), ((0,), 3, "end"),
+                          ((1,), 2, "end")]),
+]
+
+
+# More than model.WRITE_LATENCY, and well short of the idle timeout
+LONE_SKP_PAUSE = 150
+
+
+def lone_skp_tail(link, budget, rng, packets, sequence, rows, tail):
+    """Traffic whose stream ends on the given row of a window, with the tail
+    that the event names. Return the number of framing errors it makes."""
+    row = 4 * link.width
+    # A single row is whole on every lane (see lone_skp_sections)
+    low = 1 if rows > 1 else 4
+    end = 0 if rows == 0 else (rows - 1) * row + link.width * rng.randrange(low, 5)
+    if tail == "idle":
+        link.idle(row)
+        while link.position()[1] != end:
+            link.idle(1)
+        return 0
+    size = 4 * rng.randrange(10, 17)
+    packet = enc.make_tlp(rng, sequence[0], size)
+    packet.encoding = "8b10b"
+    sequence[0] = (sequence[0] + 1) % 4096
+    # STP, body and END, or STP and a cut body that ends where END would
+    length = len(packet.body) + 2
+    # The packet starts in the window before, so that the window of the
+    # marker row holds its last bytes
+    assert length > end + row
+    link.idle(row)
+    while (link.position()[1] + length) % 32 != end or link.position(length)[0] == link.position()[0]:
+        link.idle(1)
+    if tail == "end":
+        before = link.stream_bytes
+        budget.place(length - 1)
+        assert link.stream_bytes == before
+        link.packet(packet)
+        packets.append(packet)
+        return 0
+    link.symbols([enc.K_STP], control=True)
+    link.data(packet.body + [0x00])
+    return 1
+
+
+def lone_skp_sections(case, kinds, last, rng, packets, sequence):
+    """Sections of SKP sets missing on some lanes. Return the framing errors,
+    the deskew errors and the last cycle."""
+    framing = 0
+    events = 0
+    for rate, width, reversed_lanes, skews, lone in kinds:
+        change = last + 300
+        case.control(change, enc.control_value(rate, width, reversed_lanes))
+        link = enc.Link8b10b(width, rate)
+        budget = CloseBudget(link)
+        training_8b10b(link, rate)
+        skp_8b10b(link, [rng.randrange(1, 4) for _ in range(width)])
+        budget.new_epoch()
+        pauses = {}
+        for missing, rows, tail in lone:
+            # A SKP set's COM starts a lane word, so each lane's words count
+            # from its symbol after the last SKP set
+            words_from = [len(symbols) for symbols in link.lanes]
+            random_traffic_8b10b(link, budget, rng, packets, 3, sequence)
+            framing += lone_skp_tail(link, budget, rng, packets, sequence, rows, tail)
+            counts = [rng.randrange(1, 4) for _ in range(width)]
+            link.align_to_lanes()
+            coms = [len(symbols) for symbols in link.lanes]
+            skp_8b10b(link, counts)
+            # Every lane pauses after its last whole word ahead of the set,
+            # so that the first row of the window before the marker row is
+            # ready well before the deskew error, and the record of the
+            # window before it certainly comes first (model.WRITE_LATENCY).
+            # A word that the COM cuts short waits for the symbol after the
+            # COM, so it comes after the pause, with the marker row. A lane
+            # without the set also pauses for the time that its symbols
+            # would have taken, so that the skew stays.
+            spacing = 12.8 if rate == 2.5 else 6.4
+            for logical in range(width):
+                physical = width - 1 - logical if reversed_lanes else logical
+                ahead = coms[logical] - words_from[logical]
+                assert rows != 1 or ahead % 4 == 0
+                pause = LONE_SKP_PAUSE
+                if physical in missing:
+                    del link.lanes[logical][-(counts[logical] + 1):]
+                    pause += round(10 * (counts[logical] + 1) * spacing / 32)
+                pauses.setdefault(logical, []).append((coms[logical] - ahead % 4 - 1, pause))
+            events += 1
+            # Idle data, then a SKP set on every lane aligns them again
+            link.idle(40 * width)
+            skp_8b10b(link, [rng.randrange(1, 4) for _ in range(width)])
+            budget.new_epoch()
+        random_traffic_8b10b(link, budget, rng, packets, 3, sequence)
+        end_partial_window_8b10b(link)
+        last = place_8b10b_run(case, link, change + CONTROL_SETTLE, spacing, skews=skews,
+                               reversed_lanes=reversed_lanes, lane_pauses=pauses)
+    return framing, events, last
+
+
+# 128b/130b: the SKP block on some lanes only. A window that the idle
+# timeout ends within a block moves the later windows off the block
+# boundaries, so that the window before the SKP_END row holds the last one to
+# three rows of the data block before it. Each event names the physical
+# lanes without the block, the rows of a block that the timed-out window
+# holds (the window before the marker row then holds the rest of the data
+# block before the set), and "end" or "open" as at 8b/10b rates.
+LONE_SKP_128B = [
+    (16, 2, False, [0, 2], [((0,), 1, "end"), ((0,), 2, "end"), ((0,), 3, "end"),
+                            ((0,), 2, "open"), ((1,), 3, "end")]),
+    (8, 4, True, [0, 3, 1, 2], [((0,), 1, "end"), ((0,), 3, "open"), ((2,), 1, "end")]),
+]
+
+# Longer than the idle timeout and its guard in the model
+LONE_SKP_TIMEOUT_PAUSE = 400
+
+
+def link_word_spacing(rate):
+    """Core cycles per PHY word at a 128b/130b rate, with the sync header."""
+    return 32 * 130 / 128 / rate
+
+
+def lone_skp_sections_128b(case, kinds, last, rng, packets, sequence):
+    """Sections of SKP blocks missing on some lanes. Return the framing
+    errors, the deskew errors and the last cycle."""
+    framing = 0
+    events = 0
+    for rate, width, reversed_lanes, skews, lone in kinds:
+        change = last + 300
+        case.control(change, enc.control_value(rate, width, reversed_lanes))
+        link = enc.Link128b130b(width, rate)
+        training_128b(link, rate)
+        pauses = [[] for _ in range(width)]
+
+        def pause_after(blocks, word, cycles, logical):
+            index = lane_block_words(link, logical, blocks[logical]) + word
+            physical = width - 1 - logical if reversed_lanes else logical
+            pauses[physical].append((index, cycles))
+
+        def tlp(size):
+            packet = enc.make_tlp(rng, sequence[0], size)
+            packet.encoding = "128b130b"
+            sequence[0] = (sequence[0] + 1) % 4096
+            return packet
+
+        for missing, timed_out, tail in lone:
+            # Traffic of long TLPs, which close at most once a window
+            for _ in range(2):
+                link.idle(rng.randrange(0, 8))
+                packet = tlp(4 * rng.randrange(12, 20))
+                link.packet(packet)
+                packets.append(packet)
+            link.finish_block()
+            # A block of IDL, cut by a pause after its first rows
+            block = [len(blocks) for blocks in link.lanes]
+            link.idle(link.block_bytes)
+            for logical in range(width):
+                pause_after(block, timed_out - 1, LONE_SKP_TIMEOUT_PAUSE, logical)
+            # A TLP that ends, or is cut off, in the last rows of a block
+            # that ends with EDS
+            row = 4 * width
+            # Rows of that block in the window before the marker row
+            held = (4 - timed_out % link.rows_per_window) % link.rows_per_window or 4
+            assert held < 4
+            if tail == "end":
+                packet = tlp(4 * rng.randrange(12, 16))
+                body = enc.framed_128b(packet)
+                end = link.block_bytes - 4 - rng.randrange(0, held * row - 4)
+                start = (end - len(body)) % link.block_bytes
+                link.idle(start)
+                link.packet(packet)
+                packets.append(packet)
+            else:
+                # The TLP's length runs past the block, which EDS ends
+                packet = tlp(4 * rng.randrange(24, 28))
+                body = enc.framed_128b(packet)
+                start = rng.randrange(0, link.block_bytes - 4)
+                link.idle(start)
+                sent = link.block_bytes - 4 - start
+                while sent < link.block_bytes:
+                    sent += link.block_bytes
+                assert sent + 4 < len(body)
+                link.data(body[:sent])
+                framing += 1
+            before = [len(blocks) for blocks in link.lanes]
+            link.finish_block(eds=True)
+            assert len(link.lanes[0]) == before[0] + 1
+            # Every lane pauses after the first row of the window before the
+            # marker row, so that the window before it is ready well before
+            # the deskew error (model.WRITE_LATENCY). A lane without the
+            # block also pauses for the time its words would have taken.
+            link.ordered_set(enc.skp_128b(4 * rng.randrange(1, 5)), "skp")
+            for logical in range(width):
+                physical = width - 1 - logical if reversed_lanes else logical
+                pause = LONE_SKP_PAUSE
+                if physical in missing:
+                    skp = link.lanes[logical].pop()
+                    pause += round(len(skp.symbols) // 4 * link_word_spacing(rate))
+                pause_after(before, 4 - held, pause, logical)
+            events += 1
+            # IDL, then a SKP block on every lane aligns them again
+            for _ in range(4):
+                link.idle(link.block_bytes)
+            link.ordered_set(enc.skp_128b(4 * rng.randrange(1, 5)), "skp")
+        for _ in range(2):
+            link.idle(link.block_bytes)
+        link.finish_block()
+        start = change + CONTROL_SETTLE
+        words = lane_words_128b(link, reversed_lanes)
+        for physical, lane_words in enumerate(words):
+            cycles = enc.word_cycles(len(lane_words), start + skews[physical],
+                                     link_word_spacing(rate))
+            for index, length in sorted(pauses[physical]):
+                shift = cycles[index] + 1 + length - cycles[index + 1]
+                cycles[index + 1:] = [cycle + shift for cycle in cycles[index + 1:]]
+            case.phy.put_lane(physical, cycles, lane_words)
+            last = max(last, cycles[-1])
+    return framing, events, last
 
 
 # -----------------------------------------------------------------------------

@@ -306,6 +306,24 @@ def test_full_window_finished_by_idle_time():
         model.form_windows([plain_row(100), plain_row(100 + model.IDLE_TIMEOUT + 10)], [], 8)
 
 
+# A failed marker check in the cycle that also completes the row before it:
+# that row belongs to the window that the restart finishes.
+def test_restart_after_rows_of_its_cycle():
+    rows = [plain_row(100, 2), plain_row(113, 2), plain_row(126, 2), plain_row(900, 2)]
+    windows, leftover = model.form_windows(rows, [(126, 3)], 2)
+    assert [len(w.rows) for w in windows] == [3]
+    assert (windows[0].successor, windows[0].ready_cycle) == (False, 126)
+    assert len(leftover) == 1
+
+
+# A window that waits for its successor past the idle time is finished by the
+# timeout, even when a restart comes before the next row.
+def test_idle_time_before_restart():
+    rows = [plain_row(100), plain_row(900)]
+    windows, _ = model.form_windows(rows, [(500, 1)], 8)
+    assert (windows[0].successor, windows[0].ready_cycle) == (False, 100 + model.IDLE_TIMEOUT)
+
+
 # -----------------------------------------------------------------------------
 # Counting
 # -----------------------------------------------------------------------------
