@@ -2543,14 +2543,20 @@ def lone_skp_tail(link, budget, rng, packets, sequence, rows, tail):
     return 1
 
 
+def new_section(case, last, rate, width, reversed_lanes):
+    """CONTROL for a section 300 cycles after the last; return its cycle."""
+    change = last + 300
+    case.control(change, enc.control_value(rate, width, reversed_lanes))
+    return change
+
+
 def lone_skp_sections(case, kinds, last, rng, packets, sequence):
     """Sections of SKP sets missing on some lanes. Return the framing errors,
     the deskew errors and the last cycle."""
     framing = 0
     events = 0
     for rate, width, reversed_lanes, skews, lone in kinds:
-        change = last + 300
-        case.control(change, enc.control_value(rate, width, reversed_lanes))
+        change = new_section(case, last, rate, width, reversed_lanes)
         link = enc.Link8b10b(width, rate)
         budget = CloseBudget(link)
         training_8b10b(link, rate)
@@ -2625,8 +2631,7 @@ def lone_skp_sections_128b(case, kinds, last, rng, packets, sequence):
     framing = 0
     events = 0
     for rate, width, reversed_lanes, skews, lone in kinds:
-        change = last + 300
-        case.control(change, enc.control_value(rate, width, reversed_lanes))
+        change = new_section(case, last, rate, width, reversed_lanes)
         link = enc.Link128b130b(width, rate)
         training_128b(link, rate)
         pauses = [[] for _ in range(width)]
