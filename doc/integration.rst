@@ -51,11 +51,11 @@ Constraints     on the netlist                   an object that they name is not
                                                  read stops on an error
 ==============  ===============================  ==============================================
 
-The views of run C10 were built from that run's final database, whose
+The views of run C11 were built from that run's final database, whose
 detailed routing ended with no violation and whose whole and release
-sign-off runs are recorded in run C10's record. Run C10 took run C9's
-routed database (flow commit f152c9c) through the ECO stage of this flow
-again. Every figure below that comes from a run names it.
+sign-off runs are recorded in run C11's record. Run C11 ran this flow from
+synthesis (flow commit e45e931). Every figure below that comes from a run
+names it.
 
 .. include:: pin_table.rst
 
@@ -66,7 +66,7 @@ again. Every figure below that comes from a run names it.
 ---------------
 
 The supply pins are the tile's VDD and VSS straps on M8, 1.6 um wide and
-running the full width of the tile. In run C10's abstract each net has two
+running the full width of the tile. In run C11's abstract each net has two
 straps in every 10.8 um, at a pitch of 5.4 um per net (32 VDD and 33 VSS
 straps, section 3). The straps are 1.6 um wide and 1.1 um apart, so VDD and
 VSS alternate every 2.7 um.
@@ -77,7 +77,7 @@ VSS alternate every 2.7 um.
 The top feeds the M8 pins from M9 straps that cross them. The tile's drop
 is computed with the M9 straps below, placed in each copy's own frame, and
 every crossing of a strap with an M8 pin of its net is a feed point. In
-run C10 these were 320 points on VDD and 330 on VSS. A copy in FN or S can
+run C11 these were 320 points on VDD and 330 on VSS. A copy in FN or S can
 always be placed so that the straps fall at these offsets of its own frame,
 because VSS lies half a pitch from VDD.
 
@@ -97,7 +97,7 @@ The specification allows 2% of static drop per rail from the bumps to the
 cells, and the tile and the top share it. The tile's own drop is at most
 1% (6.3 mV at the SS corner, 0.63 V) with the feed points above, and the
 top keeps the other 1% for its bumps, M9 straps and vias down to M8. In run
-C10 the tile's drop was 0.97% on VDD and 0.69% on VSS (estimates), within
+C11 the tile's drop was 0.86% on VDD and 0.79% on VSS (estimates), within
 its share. Those figures are estimates because most of the current is the
 RAMs', taken from their stated power, and the RAMs' Liberty has a typical
 corner only. The top's own drop adds to them in full, since the tile is fed
@@ -112,7 +112,7 @@ only at the feed points above.
 The four functional clocks are asynchronous to each other, and the tile
 contains every synchronizer between them. Each clock enters through a test
 clock mux beside its pin. The insertion delay from each clock pin to the
-tile's registers, with an ideal edge at the pin, is given below for run C10.
+tile's registers, with an ideal edge at the pin, is given below for run C11.
 The mean is the one that the hand-off budgets count from, and the least
 and greatest are the timing model's clock tree arcs (rising edge). No
 model is written for shift mode, so scan_clk has its mean only. The top
@@ -121,11 +121,11 @@ adds its own driver's delay outside the pin.
 ==========  ==========  ======  ===========================  ===========================
 Clock       Frequency   Edge    SS min / mean / max (ps)     FF min / mean / max (ps)
 ==========  ==========  ======  ===========================  ===========================
-core_clk    1.0 GHz     south   264.2 / 293.0 / 339.0        170.2 / 197.2 / 243.4
-fab_clk     1.1 GHz     north   138.8 / 155.6 / 172.4        94.4 / 109.4 / 125.2
-ts_clk      250 MHz     west    81.9 / 85.6 / 89.5           55.4 / 57.9 / 60.8
-ring_clk    100 MHz     west    89.2 / 97.8 / 107.0          59.6 / 66.9 / 74.9
-scan_clk    100 MHz     east    -- / 352.6 / --              -- / 230.0 / --
+core_clk    1.0 GHz     south   257.2 / 295.7 / 329.0        174.1 / 199.3 / 232.1
+fab_clk     1.1 GHz     north   139.9 / 156.4 / 176.1        95.6 / 110.1 / 129.2
+ts_clk      250 MHz     west    83.6 / 87.4 / 90.9           56.6 / 59.1 / 61.5
+ring_clk    100 MHz     west    90.4 / 105.4 / 117.7         59.8 / 74.4 / 85.8
+scan_clk    100 MHz     east    -- / 362.6 / --              -- / 237.7 / --
 ==========  ==========  ======  ===========================  ===========================
 
 5.2 Port budgets at the boundary
@@ -136,21 +136,21 @@ arrival of its clock at the tile's registers. The hand-off constraints give
 the same budgets against the clock at the tile's own pin. An input's latest
 arrival moves later by the SS mean insertion delay and its earliest by the
 FF mean, and an output's times move earlier by the same amounts. The
-budgets of run C10's views are listed below, in ps after the clock edge at
+budgets of run C11's views are listed below, in ps after the clock edge at
 the tile's pin.
 
 =================================  ==========  ===========  ==========  ==========
 Ports                              Clock       Budget       Max (SS)    Min (FF)
 =================================  ==========  ===========  ==========  ==========
-phy_data, phy_sync_header,         core_clk    in 350, 50   642.9       247.2
+phy_data, phy_sync_header,         core_clk    in 350, 50   645.7       249.3
 phy_valid
-rec_ready                          fab_clk     in 500, 0    655.6       109.4
-rec_data, rec_valid                fab_clk     out 450, 0   294.4       -109.4
-ts_gray                            ts_clk      in 1600, 0   1685.6      57.9
-ring_in_data, ring_in_valid        ring_clk    in 4500, 0   4597.8      66.9
-ring_out_data, ring_out_valid      ring_clk    out 4500, 0  4402.2      -66.9
-scan_in (shift mode)               scan_clk    in 3000, 0   3352.6      230.0
-scan_out (shift mode)              scan_clk    out 3000, 0  2647.4      -230.0
+rec_ready                          fab_clk     in 500, 0    656.4       110.1
+rec_data, rec_valid                fab_clk     out 450, 0   293.6       -110.1
+ts_gray                            ts_clk      in 1600, 0   1687.4      59.1
+ring_in_data, ring_in_valid        ring_clk    in 4500, 0   4605.4      74.4
+ring_out_data, ring_out_valid      ring_clk    out 4500, 0  4394.6      -74.4
+scan_in (shift mode)               scan_clk    in 3000, 0   3362.6      237.7
+scan_out (shift mode)              scan_clk    out 3000, 0  2637.4      -237.7
 =================================  ==========  ===========  ==========  ==========
 
 The figures are the hand-off constraints' set_input_delay and
@@ -169,9 +169,9 @@ period.
 
 The budgets count from the mean, so a port register clocked away from it
 takes the difference out of its port's margin. Sign-off allows 5% of the
-period. In run C10 the fab_clk port register farthest from its mean is
-12.9 ps from it at SS (13.0 ps at FF), against that bar of 45.45 ps, and
-the core_clk one 16.1 ps, against 50 ps.
+period. In run C11 the fab_clk port register farthest from its mean is
+14.3 ps from it at SS (15.5 ps at FF), against that bar of 45.45 ps, and
+the core_clk one 13.5 ps at SS (15.5 ps at FF), against 50 ps.
 
 6. Resets
 =========
@@ -203,34 +203,34 @@ of scan_clk at up to 100 MHz. Outside shift mode scan_out has no defined
 value. The RAMs are not scanned, and neither are the six registers with an
 asynchronous set or reset.
 
-The chains of run C10 are listed below, as the scan flush check traced them
+The chains of run C11 are listed below, as the scan flush check traced them
 in the final netlist. A chain that passes from one clock tree to another
-holds a DLLx1 lockup latch at the change, 10 in all. The
+holds a DLLx1 lockup latch at the change, 12 in all. The
 scan registers have only an inverted output, so a chain with an odd number
 of registers delivers the complement of what was shifted in.
 
 =====  =========  ==========================  =======  ========
 Chain  Registers  Ports                       Latches  Output
 =====  =========  ==========================  =======  ========
-0      1,365      scan_in[0], scan_out[0]     0        inverted
-1      1,365      scan_in[1], scan_out[1]     0        inverted
-2      1,365      scan_in[2], scan_out[2]     0        inverted
-3      1,366      scan_in[3], scan_out[3]     0        true
-4      1,365      scan_in[4], scan_out[4]     0        inverted
-5      1,365      scan_in[5], scan_out[5]     1        inverted
-6      1,366      scan_in[6], scan_out[6]     1        true
-7      1,365      scan_in[7], scan_out[7]     1        inverted
-8      1,365      scan_in[8], scan_out[8]     1        inverted
-9      1,366      scan_in[9], scan_out[9]     0        true
-10     1,365      scan_in[10], scan_out[10]   0        inverted
-11     1,365      scan_in[11], scan_out[11]   0        inverted
-12     1,366      scan_in[12], scan_out[12]   1        true
-13     1,365      scan_in[13], scan_out[13]   1        inverted
-14     1,365      scan_in[14], scan_out[14]   2        inverted
-15     1,366      scan_in[15], scan_out[15]   2        true
+0      1,389      scan_in[0], scan_out[0]     0        inverted
+1      1,389      scan_in[1], scan_out[1]     0        inverted
+2      1,390      scan_in[2], scan_out[2]     0        true
+3      1,389      scan_in[3], scan_out[3]     1        inverted
+4      1,389      scan_in[4], scan_out[4]     1        inverted
+5      1,390      scan_in[5], scan_out[5]     1        true
+6      1,389      scan_in[6], scan_out[6]     1        inverted
+7      1,390      scan_in[7], scan_out[7]     1        true
+8      1,389      scan_in[8], scan_out[8]     1        inverted
+9      1,389      scan_in[9], scan_out[9]     0        inverted
+10     1,390      scan_in[10], scan_out[10]   0        true
+11     1,389      scan_in[11], scan_out[11]   0        inverted
+12     1,389      scan_in[12], scan_out[12]   1        inverted
+13     1,390      scan_in[13], scan_out[13]   1        true
+14     1,389      scan_in[14], scan_out[14]   2        inverted
+15     1,390      scan_in[15], scan_out[15]   2        true
 =====  =========  ==========================  =======  ========
 
-A full load or unload takes 1,366 scan_clk cycles, 13.66 us at 100 MHz.
+A full load or unload takes 1,390 scan_clk cycles, 13.90 us at 100 MHz.
 
 8. Timing model
 ===============
@@ -254,7 +254,7 @@ so that the top's own drivers are not counted twice. It holds a setup and
 a hold arc from every clocked input to its clock pin, a clock-to-output arc
 for every clocked output as a table over the output load, the least and
 greatest insertion delay of each clock, and the input capacitance of every
-pin. Its area is the tile's cell area (23,100.2 um2 in run C10), not its
+pin. Its area is the tile's cell area (23,494.4 um2 in run C11), not its
 outline.
 
 8.2 Use at the top
@@ -306,23 +306,23 @@ derate, and its clock-to-output arcs take the top's 5% on the tile's whole
 insertion delay. The hand-off budgets count from the mean arrival, where
 the flat constraints take the late arrival of the reference register. Each
 of these is about 5% of the insertion delay, and two of them add up on an
-input, which gives 2 x 5% of core_clk's 293 ps at SS (run C10), or 29.3 ps.
-The other 11 ps cover the reference register's own offset from the mean and
-the load tables. The figures of run C10's views are listed below.
+input, which gives 2 x 5% of core_clk's 296 ps at SS (run C11), or 29.6 ps.
+The other 10.4 ps cover the reference register's own offset from the mean
+and the load tables. The figures of run C11's views are listed below.
 
 ===========  ======  ======  ===============  ===============  ================
 Port         Corner  Check   Model (ps)       Flat (ps)        Difference (ps)
 ===========  ======  ======  ===============  ===============  ================
-phy_data[0]  SS      setup   559.6            521.3            +38.3
-rec_data[0]  SS      setup   247.4            274.3            -26.9
-phy_data[0]  FF      hold    45.4             20.1             +25.2
-rec_data[0]  FF      hold    69.8             62.4             +7.3
+phy_data[0]  SS      setup   563.6            525.4            +38.2
+rec_data[0]  SS      setup   245.6            272.4            -26.9
+phy_data[0]  FF      hold    49.9             24.9             +25.0
+rec_data[0]  FF      hold    72.6             64.7             +7.9
 ===========  ======  ======  ===============  ===============  ================
 
-A positive difference means that the model is optimistic. In run C10 it
-was optimistic by up to 38.3 ps on input setup and 25.2 ps on input hold,
+A positive difference means that the model is optimistic. In run C11 it
+was optimistic by up to 38.2 ps on input setup and 25.0 ps on input hold,
 and the top keeps that margin at the tile's inputs. The setup figure is
-1.7 ps inside the tolerance.
+1.8 ps inside the tolerance.
 
 9. Layout checks
 ================
@@ -330,14 +330,14 @@ and the top keeps that margin at the tile's inputs. The setup figure is
 The tile's layout checks and what each one covers are listed below.
 
 =====================  ==========================  ==============================================
-Check                  Area covered                Result in run C10
+Check                  Area covered                Result in run C11
 =====================  ==========================  ==============================================
-Detailed router's own  the whole tile, routing      no violation after 7 passes and after
-design rules           layers M1 to M7 and vias     each of the ECO stage's two routes
+Detailed router's own  the whole tile, routing      no violation after 6 passes and after
+design rules           layers M1 to M7 and vias     the ECO stage's route
 Sign-off drc           80 of the tile's 396         no marker in the judged rules
                        windows, chosen by the
                        sign-off command
-Sign-off lvs           every net and pin            passes, 0 of 136,612 nets open, 0 shorts
+Sign-off lvs           every net and pin            passes, 0 of 139,603 nets open, 0 shorts
 Sign-off antenna       none                         not applicable in the sign-off report
 =====================  ==========================  ==============================================
 

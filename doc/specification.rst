@@ -76,7 +76,8 @@ Unit              Count   Function                                          Esti
 lane_front_end    8       input register, symbol or block lock, 8b/10b      8 x 2,600
                           decode, descramblers, ordered sets, SKP removal,
                           lane word packing
-lane_deskew       8       write pointer, marker capture, deskew RAM         8 x 400
+lane_deskew       8       write pointer, marker capture, deskew RAM, map    8 x 400
+                          of the SKP rows ahead of the read
 deskew_control    1       alignment across lanes, read release, errors      500
 lane_merge        1       crossbar for x1 to x8 and reversal, window        3,500
                           register, window ends and padding, stamp
@@ -130,6 +131,14 @@ flags, its stamp, a padded bit and a last bit. The last bit, or a flush
 pulse without a window, tells the framer that the window has no successor,
 so that it finishes the window with padding as its lookahead.
 
+Each lane's deskew keeps a register map of the words that carry the SKP
+marker and reads it with its RAM, so the merge learns from registers, not
+from the RAM outputs, that a row carries a SKP ordered set. A SKP on any
+lane in use ends the window before the row. A row whose other lanes lack
+the set then fails the marker check and is discarded with the window it
+starts, while the window before it is recorded (interface specification,
+sections 6 and 7.3).
+
 The stamp is the timebase two core cycles after the latest word of the
 window's first row was presented to the deskew RAMs. A row that an ordinary
 word completes enters the merge register two cycles after that word is
@@ -165,8 +174,8 @@ again.
 3.4 Synthesized size
 --------------------
 
-The planned size of the tile is 128,456 synthesized cells, which is what
-the RTL gives at CLOSES_PER_WINDOW = 2 (run C9's synthesis, before scan,
+The planned size of the tile is 131,901 synthesized cells, which is what
+the RTL gives at CLOSES_PER_WINDOW = 2 (run C11's synthesis, before scan,
 clock tree and repair). The earlier figure of about 50,000 placed
 instances, and the planned cells of the table in section 3, were estimates
 made before the RTL existed. The synthesized cells, registers and area of
@@ -176,18 +185,18 @@ registers are swapped for their scan cells.
 ================  ===========  =========  ===========  ==========
 Unit              Estimate     Cells      Registers    Area (um2)
 ================  ===========  =========  ===========  ==========
-framer            4,000        45,700     10,629       5,969.6
-lane_front_end    20,800       33,264     3,720        3,957.9
-crc_check         9,000        26,216     2,941        3,516.7
+framer            4,000        45,777     10,629       5,971.5
+lane_front_end    20,800       33,368     3,720        3,966.6
+crc_check         9,000        26,348     2,941        3,542.3
+lane_deskew       3,200        7,464      1,144        927.8
+record_builder    2,500        4,985      1,320        727.3
 record_fifo       2,500        4,931      1,130        668.9
-record_builder    2,500        4,868      1,320        717.5
 register_ring     2,000        4,643      639          557.3
-lane_deskew       3,200        4,475      689          571.2
-lane_merge        3,500        3,055      516          414.1
+lane_merge        3,500        3,081      516          415.6
 timebase_sync     500          744        256          123.0
 deskew_control    500          408        31           48.6
 wrappers and top  100          152        12           16.9
-Total             48,600       128,456    21,883       16,561.8
+Total             48,600       131,901    22,338       16,965.8
 ================  ===========  =========  ===========  ==========
 
 Two units make up most of the difference. The framer carries the 464-bit

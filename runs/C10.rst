@@ -137,3 +137,6 @@ clock report passed at both corners, the scan flush flushed the 16 chains (1,365
 latches, as in run C9) in 1,466 cycles, and the
 four-state simulation passed. The model check passed with the input setup
 difference at +38.3 ps of its 40 ps tolerance.
+
+Run C11 laid out the RTL with the SKP flag of every lane from synthesis
+with this ECO stage (runs/C11.rst).

@@ -152,6 +152,15 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 after each ECO route
      - 19,060.7 routed (59.95%)
      - C10.rst
+   * - C11
+     - signed off (whole run and release): the SKP flag of every lane, laid out from synthesis; three far fab_clk loads joined a near leaf in the ECO stage
+     - func +1.3 (SS), sign-off
+     - 0
+     - func +4.0 (FF); shift +4.0 (FF)
+     - 0
+     - 0 after 6 passes and after the ECO route
+     - 19,454.3 routed (61.19%)
+     - C11.rst
    * - F3
      - function checks of release 1.1's patch; its bench fails on release 1.0's RTL as intended
      - --

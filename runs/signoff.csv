@@ -1,18 +1,18 @@
 name,figure,value
 pcie_rx_tile,bench_throughput_bytes_per_cycle,32
-pcie_rx_tile,cell_area_um2,19060.7
+pcie_rx_tile,cell_area_um2,19454.3
 pcie_rx_tile,core_area_um2,37074
 pcie_rx_tile,die_area_um2,38763.4
-pcie_rx_tile,excepted_endpoints,26049
+pcie_rx_tile,excepted_endpoints,26442
 pcie_rx_tile,exceptions,31
-pcie_rx_tile,hold_slack_ns,0.005036
+pcie_rx_tile,hold_slack_ns,0.004017
 pcie_rx_tile,max_delays_ns,11.909
 pcie_rx_tile,period_ns,1
-pcie_rx_tile,power_mw,190.444
-pcie_rx_tile,setup_slack_ns,0.008417
-pcie_rx_tile,synth_cells,128456
-pcie_rx_tile,timed_endpoints,90651
-pcie_rx_tile,wire_length_um,803231
+pcie_rx_tile,power_mw,191.224
+pcie_rx_tile,setup_slack_ns,0.001306
+pcie_rx_tile,synth_cells,131901
+pcie_rx_tile,timed_endpoints,92195
+pcie_rx_tile,wire_length_um,810280
 pcie_rx_tile-eco,bench_throughput_bytes_per_cycle,32
 pcie_rx_tile-eco,cell_area_um2,18577.2
 pcie_rx_tile-eco,core_area_um2,37074

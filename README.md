@@ -11,7 +11,7 @@ hard macro with 16 RAM macros, and the analyzer places four copies.
 
 ![Routed tile](runs/layout.png)
 
-The picture shows the routed tile of run C10 with its standard cells
+The picture shows the routed tile of run C11 with its standard cells
 coloured by unit and its 16 RAMs outlined. The lane front ends and deskew
 logic fill the south band around the eight deskew RAMs, and the lane merge
 lies along their north edge. The framer fills the middle and the east, and
@@ -23,45 +23,36 @@ and the top-level clock and reset cells are grey.
 
 ## Status
 
-The tile of this tree is run C10, which is signed off in both modes:
+The tile of this tree is run C11, which is signed off in both modes:
 `signoff run --release` on its final database ended with SIGNOFF PASS, with
-an empty pending list. The RTL carries seven mends against release 1.0's.
+an empty pending list. The RTL carries eight mends against release 1.0's.
 Windows formed before a lane loses lock are recorded, the COM search after
 a loss of symbol lock starts at the bit after the 16th faulty symbol, a row
 that a held COM ends is stamped from the COM's presentation, and after a
 core reset the core answers no ring request until it has seen the request
 low. Every event of a window is added to its counter at once (release
 1.1's counting, ID release field 2), a rise of the lanes' lock acts on the
-alignment at once while a fall still acts three cycles late, and no data
-symbol of an 8b/10b ordered set is descrambled, the EIEOS's D10.2 included.
-The constraints derate the RAMs' own setup and hold checks by 10%. The
-bench has a test of each mend that fails on the RTL before it, and the
-function checks pass (bench, coverage 99.1% of lines and 97.6% of
-branches, mutants 30 of 30 and 19 of 20, CI).
+alignment at once while a fall still acts three cycles late, no data
+symbol of an 8b/10b ordered set is descrambled, the EIEOS's D10.2 included,
+and a SKP ordered set on any lane in use ends the window before its row, so
+that when some lanes lack the set the window before the marker row is
+recorded and only the one that the row starts is discarded. The
+constraints derate the RAMs' own setup and hold checks by 10%. The bench
+has a test of each mend that fails on the RTL before it, and the function
+checks pass (bench, coverage 99.1% of lines and 97.6% of branches, mutants
+30 of 30 and 19 of 20, CI).
 
-Run C9 was a clean-checkout `make signoff` of commit f152c9c through every
-stage (runs/C9.rst). Its tile missed sign-off's port-skew bar at one fab_clk
-port register, which the clock tree had left on a leaf whose other loads
-lie 133 um away and which the ECO stage's clock split then fed through
-about 140 um of clock wire. The ECO stage now joins such a load to a near
-leaf of its own tree. Run C10 ran the ECO stage, the final stage and the
-views again on run C9's routed database with that change (runs/C10.rst):
-the register now reads within the bar, and fab_clk's worst port register is
-12.9 ps from the mean at SS against 45.45 ps.
+Run C11 ran `make all` at commit e45e931 from an empty build folder through
+every stage (runs/C11.rst). The commits after it change only the bench,
+cases, model and documents, which no flow stage reads, so `make` in this
+tree finds every stage up to date. On run C11's final database, from this
+tree, `signoff run --record` and `signoff run --release` ended with SIGNOFF
+PASS. The clock report at both corners, the scan flush and the four-state
+simulation passed, and every hand-off view built and passed its read-back
+check.
 
-This tree differs from commit f152c9c in the bench, cases, model and
-documents, in the design file's list of bench runs, and in the ECO stage.
-A synthesis of this tree gave run C9's netlist byte for byte, but the
-design file's stamp differs, so `make` here runs the flow again from
-synthesis. On run C10's final database, from this tree, `signoff run
---record` passed every check (its only failure was the pending row of run
-C9's miss, which had nothing under it and was removed), and `signoff run
---release` ended with SIGNOFF PASS. The clock report at both corners, the
-scan flush and the four-state simulation passed, and every hand-off view
-built and passed its read-back check.
-
-Run C8 (runs/C8.rst), the earlier RTL with the first four mends, signed
-off in both modes (SIGNOFF PASS in the whole run and the release run).
+Runs C8 (the RTL with the first four mends) and C10 (the RTL with seven)
+signed off in both modes as well (runs/C8.rst, runs/C10.rst).
 
 **Release 1.0** was declared with the figures of run C7, from the flow of
 commit 2ee42b0. On run C7's final database the whole sign-off run ended
@@ -89,7 +80,7 @@ tree where one has room for it, and otherwise gets a copy of the leaf
 driver in parallel. It moves the clock tree's larger dummy loads under
 strap pairs, routes the changed nets again, and repairs timing in a second
 round where the split leaves a miss (runs/C7.rst, runs/C8.rst,
-runs/C10.rst). Each of its routes runs in an OpenROAD session of its own,
+runs/C10.rst, runs/C11.rst). Each of its routes runs in an OpenROAD session of its own,
 since the router's first pass over the whole die takes about 40 GB here,
 and a route that the router stops on a pin without access point (DRT-1231)
 starts again from the edited database with that pin's net freed.
@@ -99,41 +90,41 @@ starts again from the edited database with that pin's net freed.
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured result and the run that measured it. Run C10's figures come from
-sign-off and the clock report on the final database of this tree's RTL
-(run C9's flow of commit f152c9c to detailed routing, then this tree's ECO
-stage; sign-off from this tree). C3's come from commit 2820af5. Runs are
+measured result and the run that measured it. Run C11's figures come from
+sign-off and the clock report on the final database of this tree's RTL and
+flow (flow of commit e45e931, sign-off from this tree). C3's come from
+commit 2820af5. Runs are
 described under `runs/`. Figures from before detailed routing rest on estimated parasitics.
 Figures that end at a RAM pin rest on the RAMs' typical-only Liberty and
 are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 32 bytes per core cycle | 32.0 | bench `workload`, C3, C10 and CI |
-| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass; 99.1% lines, 97.6% branches; 100% and 95% of mutants | C10 sign-off, and CI |
-| Gate-level simulation, equivalence | pass on the final netlist | gatesim, equiv and rtl pass | C10 |
-| Placed instances | about 50,000 (estimate), corrected to the RTL's 128,456 synthesized cells (specification, section 3.4) | 128,456 synthesized (run C9's synthesis); 135,304 standard cells and 16 RAMs in the final database | C10 |
-| Utilization | 56% starting figure | 57.1% as defined at the floorplan in the frozen outline, 59.95% of the core less the RAMs and halos in the final database; the outline was frozen from run C2's netlist at 55.9%, and at 56% this netlist would need a die of 217.728 x 181.170 um, over the locked outline | C10 |
-| Outline | at most 38,764 um2, 1.2:1 | 215.568 x 179.820 um (1.199:1), 38,763.4 um2 | C10 |
-| Insertion delay (SS) | at most 350 ps on core_clk and fab_clk | core_clk mean 314.6 ps, fab_clk 177.3 ps (FF: 206.5, 118.9) | C10 |
-| core_clk skew among unscheduled registers | under 80 ps | 58.4 ps at SS, 63.2 ps at FF | C10 |
-| Scheduled offsets | RAM clock pins and token-loop registers, each within 120 ps and listed | 51 pins, -11.0 to +37.4 ps at SS, -16.0 to +38.3 ps at FF (doc/skew_table.rst) | C10 |
-| Hold buffers | under 10% of standard-cell area | 3.51% (9,167 buffers) | C10 |
-| SLVT share | at most 35% of cells | 21.1% | C10 |
-| Global routing | no overflow, signal on M1 to M7 | no overflow, 1,038,941 um | C9 (C10 shares it) |
-| Detailed routing | no violation | none after 7 passes (803,131 um, run C9), and none after each of the ECO stage's two routes (C10) | C9, C10 |
-| LVS | clean | lvs passes: 0 of 136,612 nets open, 0 shorts (ASAP7 has no LVS deck; sign-off traces metal to pins) | C10 |
-| Setup and hold in both modes, routed | no violation | sign-off, RAM checks derated by 10%: func setup +8.4 ps (SS, rec_ready to the record FIFO's skid register), func hold +5.0 ps (FF); shift hold +5.2 ps (FF), shift setup +870 ps | C10 |
-| Slew | at most 320 ps (Liberty) | electrical passes (worst 295.2 ps); every port buffered | C10 |
-| Clock-pin slew (TT) | at most 60 ps (sign-off's ASAP7 bar) | passes; worst pin 45.7 ps | C10 |
-| Port skew (sign-off's bar, 5% of the period) | fab_clk at most 45.45 ps | passes: fab_clk 12.9 ps at SS (13.0 at FF), core_clk 16.1 ps of 50 (run C9 failed with 47.1 ps at one register) | C10 |
-| Constrained | every path between clocks bounded | passes, with the lockup latches' bound | C10 |
-| DRC | clean | no marker in the judged rules, on the 80 of 396 windows that sign-off samples on ASAP7; the router's own rules cover the whole tile (integration notes, section 9) | C10 |
-| IR drop | 1% per rail (the tile's share) | 0.97% VDD (6.13 mV, at the supply pin of deskew RAM 7, estimate), 0.69% VSS (4.34 mV) | C10 |
-| Power | -- | 190.4 mW on the workload at SS (estimate: RAM power is their stated figure) | C10 |
+| Throughput | 32 bytes per core cycle | 32.0 | bench `workload`, C3, C11 and CI |
+| Bench, coverage, mutants | pass; 90% lines and branches; 85% and 70% of mutants | pass; 99.1% lines, 97.6% branches; 100% and 95% of mutants | C11 sign-off, and CI |
+| Gate-level simulation, equivalence | pass on the final netlist | gatesim, equiv and rtl pass | C11 |
+| Placed instances | about 50,000 (estimate), corrected to the RTL's 131,901 synthesized cells (specification, section 3.4) | 131,901 synthesized; 138,295 standard cells and 16 RAMs in the final database | C11 |
+| Utilization | 56% starting figure | 58.5% as defined at the floorplan in the frozen outline, 61.19% of the core less the RAMs and halos in the final database; the outline was frozen from run C2's netlist at 55.9%, and at 56% this netlist would need a die of 219.888 x 183.060 um, over the locked outline | C11 |
+| Outline | at most 38,764 um2, 1.2:1 | 215.568 x 179.820 um (1.199:1), 38,763.4 um2 | C11 |
+| Insertion delay (SS) | at most 350 ps on core_clk and fab_clk | core_clk mean 317.3 ps, fab_clk 178.1 ps (FF: 208.7, 119.6) | C11 |
+| core_clk skew among unscheduled registers | under 80 ps | 70.9 ps at SS, 49.3 ps at FF | C11 |
+| Scheduled offsets | RAM clock pins and token-loop registers, each within 120 ps and listed | 51 pins, -10.3 to +24.0 ps at SS, -15.1 to +24.5 ps at FF (doc/skew_table.rst) | C11 |
+| Hold buffers | under 10% of standard-cell area | 3.28% (8,757 buffers) | C11 |
+| SLVT share | at most 35% of cells | 21.2% | C11 |
+| Global routing | no overflow, signal on M1 to M7 | no overflow, 1,056,703 um | C11 |
+| Detailed routing | no violation | none after 6 passes (810,127 um), and none after the ECO stage's route | C11 |
+| LVS | clean | lvs passes: 0 of 139,603 nets open, 0 shorts (ASAP7 has no LVS deck; sign-off traces metal to pins) | C11 |
+| Setup and hold in both modes, routed | no violation | sign-off, RAM checks derated by 10%: func setup +1.3 ps (SS, rec_ready to the record FIFO's rec_data[409]), func hold +4.0 ps (FF); shift hold +4.0 ps (FF), shift setup +870 ps | C11 |
+| Slew | at most 320 ps (Liberty) | electrical passes (worst 276.6 ps); every port buffered | C11 |
+| Clock-pin slew (TT) | at most 60 ps (sign-off's ASAP7 bar) | passes; worst pin 52.3 ps | C11 |
+| Port skew (sign-off's bar, 5% of the period) | fab_clk at most 45.45 ps | passes: fab_clk 14.3 ps at SS (15.5 at FF), core_clk 13.5 ps of 50 | C11 |
+| Constrained | every path between clocks bounded | passes, with the lockup latches' bound | C11 |
+| DRC | clean | no marker in the judged rules, on the 80 of 396 windows that sign-off samples on ASAP7; the router's own rules cover the whole tile (integration notes, section 9) | C11 |
+| IR drop | 1% per rail (the tile's share) | 0.86% VDD (5.42 mV, at the supply pin of deskew RAM 7, estimate), 0.79% VSS (5.00 mV) | C11 |
+| Power | -- | 191.2 mW on the workload at SS (estimate: RAM power is their stated figure) | C11 |
 
-CLOSES_PER_WINDOW is 2, as planned. Synthesis of the RTL gives 130,413
-cells, two and a half times the requirements' early estimate of 50,000
+CLOSES_PER_WINDOW is 2, as planned. Synthesis of the RTL gives 131,901
+cells (run C11), two and a half times the requirements' early estimate of 50,000
 placed instances, and the specification's planned size is corrected to
 that figure, unit by unit. Setting CLOSES_PER_WINDOW to 1 would not bring
 it near, because every close is CRC-checked whatever the number of slots.
@@ -142,7 +133,7 @@ XOR networks (specification, section 3.4).
 
 ## RTL freeze
 
-The RTL was frozen as of run C2 and reopened for the seven mends above, each
+The RTL was frozen as of run C2 and reopened for the eight mends above, each
 with a failing test. The outline stays frozen at 215.568 x 179.820 um
 (38,763.4 um2, 1.199:1), derived from run C2's netlist at 56% in the
 specification, section 7.1, and the flow takes it as given. Later RTL
@@ -159,29 +150,34 @@ The following weaknesses are known and open.
   window after a restart reaches the record builder. This holds because the
   restart follows the flush by 16 core cycles and the framer drains in 15, a
   margin of one cycle that no test exercises at its edge.
-- The clock tree stage can leave a register on a leaf far from the leaf's
-  other loads (133 um in run C9). The ECO stage mends it only where the
-  register's clock pin is over the typical corner's slew limit less 5 ps,
-  and only by joining it to a near leaf with room for it (runs/C10.rst);
+- The clock tree stage can leave registers on a leaf far from the leaf's
+  other loads (133 um in run C9, 135 um in run C11). The ECO stage mends
+  them only where their clock pins are over the typical corner's slew limit
+  less 5 ps, and only by joining them to a near leaf with room for them, as
+  it did for three fab_clk registers in run C11 (runs/C11.rst, section 3);
   with no such leaf it falls back to a split buffer fed from the level
   above, which can put the register's clock late, as in run C9. Sign-off's
   port-skew check is the only check of that arrival.
-- Func setup at SS is met by 8.4 ps and func hold at FF by 5.0 ps in run
-  C10, the tile's timing alone. Flat timing of the four copies in the top
+- Func setup at SS is met by 1.3 ps (rec_ready to the record FIFO's
+  output register) and func hold at FF by 4.0 ps in run C11, the tile's
+  timing alone. Flat timing of the four copies in the top
   was not run; it is the top's check.
-- The static drop on VDD is 0.97% of the 1% share in run C10, at the supply
+- The static drop on VDD is 0.86% of the 1% share in run C11, at the supply
   pin of deskew RAM 7, where the current is the RAM's stated power; the
-  figure is an estimate and has 0.17 mV of margin.
-- Two of the clock tree's dummy loads (clkload95 and clkload97 in runs C9 and C10)
-  found no free strap pair within four rows and stay off one. The flow
-  moves the dummy loads only in the ECO stage, after routing, so their
-  displaced neighbours and 526 nets were routed again there in run C10; the clock tree
-  stage leaves them where the tree builder puts them.
-- The ECO stage's routes stopped on DRT-1231 three times in run C8, at pins
-  that no edit touched; each stop costs about 15 minutes before the route
-  starts again without that net. The routes of runs C9 and C10 did not stop.
+  figure is an estimate and has 0.88 mV of margin.
+- Four of the clock tree's dummy loads (clkload78, clkload91, clkload92 and
+  clkload95 in run C11) found no free strap pair within four rows and stay
+  off one. The flow moves the dummy loads only in the ECO stage, after
+  routing, so their displaced neighbours and 615 nets were routed again
+  there in run C11; the clock tree stage leaves them where the tree builder
+  puts them.
+- The ECO stage's route stops on DRT-1231 at pins that no edit touched:
+  twice in run C11, at two scan registers' SE pins, and three times in run
+  C8. Each stop costs 5 to 20 minutes before the route starts again without
+  that net, and a third stop in one round would end the stage with an
+  error (runs/C11.rst, section 3).
 - The timing model's input setup arc at phy_data[0] is optimistic by
-  38.3 ps in run C10, 1.7 ps inside the model check's 40 ps tolerance
+  38.2 ps in run C11, 1.8 ps inside the model check's 40 ps tolerance
   (integration notes, section 8.3).
 - Global placement pads every cell by one site on each side. It cut the
   router's pin access from 9.8 minutes to 14 s, but not its first pass
@@ -195,16 +191,13 @@ The following weaknesses are known and open.
   delay, because at zero delay Icarus let a register take its neighbour's
   new value behind a deeper clock branch. The simulation therefore does not
   show whether the lockup latches are needed; shift-mode timing does.
-- Run time. Run C9's stages at 8 jobs took: synthesis 348 s, floorplan
-  153, global placement 523, detailed placement 227, clock tree 447, global
-  routing 1,185, detailed routing 3,271 at 12 threads (7 passes), the ECO
-  stage 4,393 (two rounds, no stopped route), final 459, the views about 7
-  minutes and `signoff run` 1,573 s, about 3.6 h in all (runs/C9.rst). Used
-  memory on the machine peaked at 47.4 GB of 48.3 between detailed
-  placement and the clock tree, with bench runs beside the flow, and at
-  44.5 GB during detailed routing. Run C10's ECO stage took 4,729 s (two
-  rounds), final 442 s, the views about 11 minutes and `signoff run`
-  1,703 s (runs/C10.rst).
+- Run time. Run C11's stages at 8 jobs took: synthesis 355 s, floorplan
+  122, global placement 523, detailed placement 215, clock tree 492, global
+  routing 1,019, detailed routing 3,401 at 12 threads (6 passes), the ECO
+  stage 4,653 (two DRT-1231 stops, one route and a measuring round), final
+  426, the views about 12 minutes and `signoff run` about 34 minutes, about
+  3.8 h in all (runs/C11.rst). Detailed routing peaked at 44.3 GB in the
+  router's count of the machine's 48, so nothing else runs beside it.
 - The model and the tile can place a loss of lock apart by up to three core
   cycles. At 128b/130b rates the model loses lock at the last word of the
   fourth bad block and the tile at the word that makes it bad, which
