@@ -297,7 +297,9 @@ on the alignment as soon as it is gained. A marker in a later PHY word than
 the one that completes the last lane's lock is therefore taken, such as the
 SDS that follows the fourth TS1 block. A marker in that PHY word (at 8b/10b
 rates, a SKP ordered set whose COM gives a lane its lock), or in a lane's
-words shortly before it, can fall on either side, because the front end's
+words sampled up to 8 core cycles before it at 8b/10b rates (a SKP ordered
+set counting from the symbol after its COM) or up to 1 core cycle before it
+at 128b/130b rates, can fall on either side, because the front end's
 latency is not specified. The first marker that
 any lane in use takes sets the type, and every other lane takes only the
 first marker of that type that it sees. When every lane in use has taken a

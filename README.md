@@ -216,6 +216,20 @@ The following weaknesses are known and open.
   not (interface specification, section 6), so no case has one; the model
   refuses it. A trial case of that kind at x1, x2 (one cycle of skew), x4
   and x8 matched the tile with the marker taken, on the RTL of this tree.
+- At 8b/10b rates a lane can regain symbol lock one core cycle after it
+  loses it, on a COM right after its 16th decode error. The alignment takes
+  no marker in the three cycles after a fall of the lanes' lock and restarts
+  at the end of them, so a marker in a lane's words sampled up to 3 core
+  cycles after the PHY word that completes that lock can go untaken, where
+  interface specification section 6 says a marker in a later PHY word is
+  taken. The figure follows from the front end's stages: the COM reaches the
+  symbol aligner's code register at most 7 cycles after its PHY word is
+  sampled, so the lock falls at most 8 cycles after it, and a marker reaches
+  the alignment 8 to 11 cycles after its PHY word (a SKP ordered set
+  counting from the symbol after its COM). The lanes then align on later
+  markers, or count a deskew error when a lane whose marker was taken waits
+  63 further words. No case reaches it, since the model refuses markers
+  within 24 cycles of a lock that returns after a loss.
 - The line encoder's word_cycles() rounds each word's cycle and spaces the
   next from the rounded one, so a spacing of 6.4 core cycles (5 GT/s) puts
   words 6 cycles apart and one of 12.8 (2.5 GT/s) 13 apart. The 8b/10b
