@@ -589,17 +589,17 @@ RTL, model and bench changes are a patch (eco/release_1_1.patch), and the
 release's own files stay as they are. The registers that the change adds,
 removes or gives a new next state are listed below.
 
-===========================================  =======  ===========================
-Registers                                    Count    Change
-===========================================  =======  ===========================
-u_record_builder/u_*_count/backlog           30       removed
-u_record_builder/u_*_count/backlog           24       kept as clock loads
-u_record_builder/u_{ecrc,lcrc}_count/backlog  2        kept as scan chain ends
-u_register_ring/*_step bits 5:2              28       added
-u_register_ring/*_step bits 1:0              14       next state from the window
-u_register_ring/u_* counters (7)             144      next state
-u_register_ring ring read word bits 5:4      2        ID release field
-===========================================  =======  ===========================
+================================================  =====  ==========================
+Registers                                         Count  Change
+================================================  =====  ==========================
+``u_record_builder/u_*_count/backlog``            30     removed
+``u_record_builder/u_*_count/backlog``            24     kept as clock loads
+``u_record_builder/u_{ecrc,lcrc}_count/backlog``  2      kept as scan chain ends
+``u_register_ring/*_step`` bits 5:2               28     added
+``u_register_ring/*_step`` bits 1:0               14     next state from the window
+``u_register_ring/u_*`` counters (7)              144    next state
+``u_register_ring`` ring read word bits 5:4       2      ID release field
+================================================  =====  ==========================
 
 11.2 Layout steps
 -----------------
