@@ -1062,6 +1062,25 @@ def end_partial_window_128b(link):
         link.idle(link.block_bytes)
 
 
+class ShortDigest(enc.Packet):
+    """TLP of five DW (20 bytes in 128b/130b form) whose header sets TD.
+
+    A three-DW header with no data leaves no room for the digest that TD
+    announces, so the close is a framing error with no CRC result."""
+
+    def __init__(self, rng, sequence):
+        header = enc.tlp_header(rng, 0, True, False)
+        body = [(sequence[0] >> 8) & 0x0F, sequence[0] & 0xFF] + header
+        body += enc.lcrc_field(body)
+        sequence[0] += 1
+        super().__init__("tlp", body)
+        assert len(enc.framed_128b(self)) == 20
+
+    def expected_close(self):
+        return {"dllp": 0, "lcrc_error": 0, "ecrc_present": 0, "ecrc_error": 0,
+                "dllp_error": 0, "nullified": 0, "framing": 1}
+
+
 def resync_after_framing_error(link, budget, rng):
     """Only an ordered set ends the skip after a framing error."""
     link.idle(8)
@@ -1120,6 +1139,17 @@ def case_errors():
         send_128b(link, budget, packets, enc.make_dllp(rng), start_byte=byte)
         send_128b(link, budget, packets, tlp(4 * rng.randrange(5, 20)), start_byte=byte)
     send_128b(link, budget, packets, tlp(20, lcrc="inverted", nullified=True), start_byte=29)
+    random_traffic_128b(link, budget, rng, packets, 128, sequence)
+
+    # Five-DW TLPs whose header sets TD: framing errors at their closes,
+    # which fall in the window after the STP's. On byte 16 the header byte
+    # that holds TD is in the STP's window, on 28 and 30 in the next.
+    short = enc.rng_for(case.name + " short digest")
+    short_digest = 0
+    for byte in (16, 28, 30):
+        send_128b(link, budget, packets, ShortDigest(short, sequence), start_byte=byte)
+        assert link.position(-1)[0] == link.position(-20)[0] + 1
+        short_digest += 1
     random_traffic_128b(link, budget, rng, packets, 128, sequence)
 
     # Three closes in one window: dropped, the next record flags overflow
@@ -1206,7 +1236,7 @@ def case_errors():
     assert lane2 & 0xFFFFFF == 3 and lane5 & 0xFFFFFF == (1 << 16) | 4, (hex(lane2), hex(lane5))
     assert [case.result.lane_register(lane) & 0xFFFF for lane in (1, 3, 6)] == [1, 1, 1]
     check_counters(case, LCRC_ERRORS=1, ECRC_ERRORS=1, DLLP_CRC_ERRORS=1, NULLIFIED=3,
-                   CLOSE_OVERFLOWS=1, FRAMING_ERRORS=framing, DESKEW_ERRORS=1)
+                   CLOSE_OVERFLOWS=1, FRAMING_ERRORS=framing + short_digest, DESKEW_ERRORS=1)
     overflow = [r for r in case.result.records if (r.value >> 456) & 1]
     assert len(overflow) == 1
     flagged = [r for r in case.result.records if (r.value >> 457) & 1]
