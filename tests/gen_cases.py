@@ -1914,6 +1914,21 @@ def case_framing_8b10b():
         framing += 1
         link.idle(8)
 
+    # An STP right after an STP: the first is abandoned, and the second
+    # starts a TLP with a digest whose CRCs owe nothing to the first. The
+    # first STP is on window byte 9, then on byte 31 of its window.
+    pair = enc.rng_for(case.name + " stp pair")
+    for byte in (9, 31):
+        packet = enc.make_tlp(pair, sequence[0], 44, ecrc="good")
+        packet.encoding = "8b10b"
+        sequence[0] += 1
+        place_at(link, budget, byte, len(packet.body) + 2)
+        link.symbols([enc.K_STP], control=True)
+        link.packet(packet)
+        expected.append(packet)
+        framing += 1
+        link.idle(8)
+
     # Closes with a framing error: short TLP, DLLP of five bytes, DLLP with EDB
     body = [0x00, 0x09] + [rng.randrange(256) for _ in range(14)]
     body[4] &= 0x7F
