@@ -257,6 +257,13 @@ The following weaknesses are known and open.
   assertion on the snapshot then passes without meeting the hazard. The
   first read compares only the STATUS bits that are equal before and
   after the reset.
+- A TLP whose header sets TD and that has no room for its digest is a
+  framing error (interface specification, section 8.3). The cases have
+  three such TLPs, all at 128b/130b rates in case errors, and each closes in
+  the window after its STP's. No case has one that closes in its STP's
+  window at 128b/130b rates, or one at 8b/10b rates. Two trials that removed
+  the rule from just those paths, one in token_frame and one in
+  symbol_frame, passed every case on the RTL of this tree.
 - The mutant check uses its default draw. Another draw (`--seed 2`),
   run once on the RTL with the COM-search mend alone, caught 23 of 30 over
   all modules, with
