@@ -7,7 +7,7 @@ SHELL   := /bin/bash
 JOBS    ?= 8
 CONFIG  := signoff/pcie_rx_tile.toml
 # Name of the run whose figures the generated hand-off documents carry
-RUN     ?= C11
+RUN     ?= C12
 SIGNOFF := signoff run $(CONFIG) -j $(JOBS)
 
 .DEFAULT_GOAL := all

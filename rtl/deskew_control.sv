@@ -51,6 +51,7 @@ module deskew_control
   // serves skew.
 
   logic [7:0] taken;
+  logic       lanes_aligned;
   logic       type_set;
   logic [1:0] marker_type;
 
@@ -59,39 +60,34 @@ module deskew_control
   logic [1:0] first_type;
   logic [7:0] take_now;
 
-  // A fall of the lanes' lock acts three cycles late: a lane's lock falls in
-  // the cycle that writes its last word, and the window of that word's row
-  // leaves the merge three cycles later, which the alignment must outlast.
-  // Every fall restarts the alignment then, even when the lock has returned
-  // in between. A rise acts at once, so that a marker in the word after the
-  // one that completes the lock is taken; no marker is taken from a fall
-  // until its restart.
+  // A fall of the lanes' lock restarts the alignment at once, so that a
+  // marker in a word written from the next cycle on, once the lock stands
+  // again, is taken (interface specification, section 6). A lane's lock
+  // falls in the cycle that writes its last word, so the row that this word
+  // completes is still read in the next cycle, and its window leaves the
+  // merge three cycles after the fall. For those three cycles the merge is
+  // kept aligned and a new alignment may take markers but not complete, so
+  // that no row of it reaches the merge before the window still being
+  // filled at the fall is dropped there.
   logic       lock_now;
-  logic [3:0] lock_past;
-  logic [3:0] lock_fall;
-  logic       lock_kill;
-  logic       lock_report;
+  logic       lock_past;
+  logic       lock_fall;
+  logic [2:0] hold;
+  logic       holding;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lock_past <= 4'd0;
+      lock_past <= 1'b0;
     end else begin
-      lock_past <= {lock_past[2:0], lock_now};
+      lock_past <= lock_now;
     end
   end
 
   always_comb begin
-    lock_now = &(lane_locked | ~in_use);
-    // lock_fall[k]: the lock fell k cycles ago
-    lock_fall[0] = lock_past[0] & ~lock_now;
-    for (int k = 1; k < 4; k++) begin
-      lock_fall[k] = lock_past[k] & ~lock_past[k-1];
-    end
-    lock_kill   = ~cfg_enable | lock_fall[3];
-    // Markers are taken only while the lock stands and no fall waits
-    all_locked  = cfg_enable & lock_now & ~|lock_fall[3:1];
-    // Faults are reported while the alignment stands after a fall
-    lock_report = cfg_enable & ~lock_fall[3] & (lock_now | |lock_fall[2:0]);
+    lock_now   = &(lane_locked | ~in_use);
+    lock_fall  = lock_past & ~lock_now;
+    holding    = |hold;
+    all_locked = cfg_enable & lock_now;
     for (int lane = 0; lane < 8; lane++) begin
       offered[lane] = in_use[lane] & lane_word_valid[lane] & ~taken[lane] &
                       (lane_marker[2*lane +: 2] != MARK_NONE);
@@ -142,7 +138,7 @@ module deskew_control
       end else begin
         take_now[lane] = same_as_lowest;
       end
-      take_now[lane] = take_now[lane] & ~aligned & all_locked & offered[lane];
+      take_now[lane] = take_now[lane] & ~lanes_aligned & all_locked & offered[lane];
     end
   end
 
@@ -156,13 +152,18 @@ module deskew_control
   logic ready_now;
   logic mismatch_now;
   logic fault;
+  logic row_kill;
   logic kill;
+  logic hold_start;
+  logic [2:0] hold_next;
+  logic aligned_next;
 
   // All lanes taken, worked out apart from take_now to keep the type select
   // off this path. With no type set, every lane in use must offer in this
-  // cycle, lane 0 among them, so lane 0 gives the type.
+  // cycle, lane 0 among them, so lane 0 gives the type. A new alignment
+  // does not complete while the rows of one that a fall ended are held.
   always_comb begin
-    all_taken = ~aligned & all_locked;
+    all_taken = ~lanes_aligned & all_locked & ~holding;
     for (int lane = 0; lane < 8; lane++) begin
       if (type_set) begin
         if (in_use[lane] && !taken[lane] &&
@@ -188,43 +189,59 @@ module deskew_control
   end
 
   // A lane reports expiry in the cycle after its 63rd further word, by which
-  // time an alignment made in that word's cycle has already been registered
+  // time an alignment made in that word's cycle has already been registered.
+  // The rows held after a fall of the lock are still checked, and a fault
+  // among them is reported and ends them, but leaves the new alignment.
   always_comb begin
     expired    = |(lane_marker_expired & in_use);
     overflowed = |(lane_overflow & in_use);
     ready_now  = &(lane_word_ready | ~in_use);
-    fault      = aligned ? (row_mismatch | overflowed) : expired;
-    kill       = restart | lock_kill | fault;
+    fault      = (lanes_aligned | holding) ? (row_mismatch | overflowed) : expired;
+    row_kill   = restart | ~cfg_enable | fault;
+    kill       = restart | ~cfg_enable | lock_fall | (fault & ~holding);
+    hold_start = lanes_aligned & lock_fall & ~row_kill;
+    hold_next  = (restart | ~cfg_enable) ? 3'd0 : {hold[1:0], hold_start};
+    if (kill) begin
+      aligned_next = 1'b0;
+    end else if (lanes_aligned) begin
+      aligned_next = 1'b1;
+    end else begin
+      aligned_next = all_taken;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      aligned      <= 1'b0;
-      taken        <= 8'd0;
-      type_set     <= 1'b0;
-      lane_take    <= 8'd0;
-      read_enable  <= 1'b0;
-      row_valid    <= 1'b0;
-      row_mismatch <= 1'b0;
-      deskew_error <= 1'b0;
+      lanes_aligned <= 1'b0;
+      hold          <= 3'd0;
+      aligned       <= 1'b0;
+      taken         <= 8'd0;
+      type_set      <= 1'b0;
+      lane_take     <= 8'd0;
+      read_enable   <= 1'b0;
+      row_valid     <= 1'b0;
+      row_mismatch  <= 1'b0;
+      deskew_error  <= 1'b0;
     end else begin
-      deskew_error <= fault & lock_report & ~restart;
-      row_valid    <= read_enable & ~kill;
-      row_mismatch <= row_valid & ~kill & mismatch_now;
+      deskew_error  <= fault & cfg_enable & ~restart;
+      row_valid     <= read_enable & ~row_kill;
+      row_mismatch  <= row_valid & ~row_kill & mismatch_now;
+      lanes_aligned <= aligned_next;
+      hold          <= hold_next;
+      aligned       <= aligned_next | (|hold_next);
       if (kill) begin
-        aligned     <= 1'b0;
         taken       <= 8'd0;
         type_set    <= 1'b0;
         lane_take   <= 8'd0;
-        read_enable <= 1'b0;
-      end else if (aligned) begin
+        // The row that the last word before a fall of the lock completes
+        read_enable <= hold_start & ready_now;
+      end else if (lanes_aligned) begin
         lane_take   <= 8'd0;
         read_enable <= ready_now;
       end else begin
         // At alignment every lane holds at least its marker, so a row is ready
         taken       <= taken | take_now;
         lane_take   <= take_now;
-        aligned     <= all_taken;
         read_enable <= all_taken;
         type_set    <= type_set | (all_locked & (|offered));
       end
