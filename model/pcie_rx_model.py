@@ -518,8 +518,11 @@ def align(lanes, lock_events, guard=24):
 
     lock_events: per logical lane, [(cycle, locked)] or [(cycle, locked, on_marker)],
     on_marker being true when the word that completes the lock is a marker.
-    guard: cycles before the lanes' lock, and on either side of a return of
-    lock after a loss, in which no marker may lie."""
+    guard: cycles before the lanes' lock in which no marker may lie. Before a
+    first lock that is a marker seen while a lane is not locked; before a
+    lock that returns after a loss it is any marker, since one that the
+    aligned lanes passed on just before the loss may still be in a front
+    end when the lock acts."""
     width = len(lanes)
     events = []
     for lane, items in enumerate(lock_events):
@@ -543,6 +546,7 @@ def align(lanes, lock_events, guard=24):
     restarts = []
     all_locked_cycle = None
     discarded_marker = None
+    last_marker = None
     returning = False
 
     def restart():
@@ -573,24 +577,23 @@ def align(lanes, lock_events, guard=24):
                     all_locked_cycle = cycle
                     if on_marker:
                         raise AmbiguousTiming(f"lane {lane} locks on a marker at {cycle}")
-                    if discarded_marker is not None and cycle - discarded_marker < guard:
-                        raise AmbiguousTiming(f"marker at {discarded_marker} near lock of all "
+                    near = last_marker if returning else discarded_marker
+                    if near is not None and cycle - near < guard:
+                        raise AmbiguousTiming(f"marker at {near} near lock of all "
                                               f"lanes at {cycle}")
                 continue
             word = lanes[lane][item]
 
-            # A first lock takes markers from the next PHY word on, and one
-            # whose words reach the word that completes it may fall either
-            # way. A marker of another lane shortly before the lock may still
-            # be in its front end when the lock acts, and when a lock that
-            # returns after a loss acts is not specified, so markers near
-            # either are refused.
-            if word.marker and all_locked_cycle is not None:
-                if returning and abs(cycle - all_locked_cycle) < guard:
-                    raise AmbiguousTiming(f"marker at {cycle} near lock of all lanes at "
-                                          f"{all_locked_cycle}")
-                if not returning and word.presented <= all_locked_cycle:
-                    raise AmbiguousTiming(f"marker from {word.presented} to {cycle} meets lock "
+            # A lock, first or returning after a loss, takes markers from
+            # the next PHY word on, and one whose words reach the word that
+            # completes it may fall either way (interface specification,
+            # section 6). A marker shortly before the lock may still be in
+            # its front end when the lock acts, so markers near it are
+            # refused at the lock.
+            if word.marker:
+                last_marker = cycle
+                if all_locked_cycle is not None and word.presented <= all_locked_cycle:
+                    raise AmbiguousTiming(f"marker {word.marker} of lane {lane} from {word.presented} to {cycle} meets lock "
                                           f"of all lanes at {all_locked_cycle}")
 
             if aligned:

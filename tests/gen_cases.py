@@ -13,10 +13,9 @@
 #     waits for its successor across a gap holds only IDL
 #   * row gaps are well under or well over the 256-cycle idle timeout (the
 #     model refuses anything within 48 cycles of it)
-#   * a marker lies wholly after the PHY word in which the last lane first
-#     locks (at 8b/10b rates a SKP set's word runs from its COM to the
-#     symbol after it) or at least 24 cycles before it, and at least 24
-#     cycles from the moment the lanes lock again after a loss
+#   * a marker lies wholly after the PHY word in which the last lane locks,
+#     first or again after a loss (at 8b/10b rates a SKP set's word runs
+#     from its COM to the symbol after it), or at least 24 cycles before it
 #   * no window is ready near the release of a fab reset or the end of a
 #     rec_ready hold (the model refuses them)
 #   * a run ends at least 600 cycles after its last PHY word
@@ -602,7 +601,7 @@ def held_skp_x8_traffic(filler):
 def case_gen1_x1():
     case = Case("gen1_x1", "2.5 GT/s x1 then x8, SKP sets of one to five, held COMs, EIOS, "
                            "EIEOS at 5 and 2.5 GT/s, SKP set right after lock, SKP set "
-                           "missing on some lanes")
+                           "missing on some lanes, SKP set right after a lane regains lock")
     rate = 2.5
 
     # A held COM must be the last symbol to end in its PHY word, so that the
@@ -642,11 +641,14 @@ def case_gen1_x1():
     lone_start = last + 300
     lone_framing, lone_events, last = lone_skp_sections(
         case, LONE_SKP_8B10B, last, enc.rng_for(case.name + ":lone_skp"), more_packets, [1500])
+    relocks, last = relock_sections(case, RELOCK_SECTIONS_8B10B, last,
+                                    enc.rng_for(case.name + ":relock"), more_packets, [1800])
 
     case.decode()
     case.expect_packets(packets + more_packets, framing_errors=lone_framing)
     check_eieos_sections(case, eieos_ranges)
     check_lock_marker(case, sections)
+    check_relock(case, relocks)
     last_record = [r for r in case.result.records if r.cycle < x8_change][-1]
     assert last_record.window.closes and last_record.window.closes[-1].dllp
     held = [r.window for r in case.result.records if r.window.rows[0][0] > r.cycle + HELD_COM_PAUSE]
@@ -2519,6 +2521,152 @@ def check_lock_marker(case, sections):
             assert all(word.skp for word in first), rate
         assert not any(window.dropped for window in case.result.windows
                        if start <= window.last_cycle <= last)
+
+
+# -----------------------------------------------------------------------------
+# Run 2, last part: a SKP set right after a lane regains lock
+# -----------------------------------------------------------------------------
+
+# 8b/10b: while the lanes are aligned, one logical lane takes 16 code
+# violations in place of idle data, and the COM of an FTS set follows the
+# sixteenth at once, in the same PHY word of that lane, so the lane loses
+# lock and locks again in that word (interface specification, section 5.1).
+# A SKP set that every lane carries follows the FTS set, and the lane that
+# loses lock trails the others so that the earliest of their words holding
+# the symbol after the SKP COM comes gap core cycles after that word, with
+# the COM wholly in it. Section 6 has the lanes align on that SKP set
+# without a deskew error, and every window from it on is recorded. Each
+# entry: rate, width, reversal, logical lane, PHY word spacing, gap, the bit
+# of its PHY word at which the sixteenth violation ends on the trailing
+# physical lane (21 at most, for the COM to end in that word) and the symbol
+# after the SKP COM on the others (19 at least, for the COM to start in
+# it), and the skews of the other physical lanes.
+RELOCK_SECTIONS_8B10B = [
+    (2.5, 4, False, 3, 8, 1, [19, 19, 19, 17], [0, 2, 1, None]),
+    (5, 2, False, 1, 6.4, 1, [19, 13], [0, None]),
+    (2.5, 4, True, 1, 12.8, 1, [23, 23, 21, 23], [1, 0, None, 2]),
+    (5, 2, True, 0, 6.4, 1, [23, 21], [1, None]),
+    (2.5, 4, False, 0, 8, 2, [21, 19, 19, 19], [None, 0, 1, 2]),
+    (5, 2, False, 1, 4, 2, [19, 21], [0, None]),
+]
+
+# Symbols from the FTS COM to the symbol after the SKP COM: the FTS set (COM
+# and three FTS), then the SKP COM
+SYMBOL_AFTER_SKP_COM = 5
+
+
+def relock_link_8b10b(rng, packets, sequence, rate, width, logical):
+    """Training, aligned traffic, the loss and the sets after it, traffic and
+    the next SKP set. Return the link and the index of the FTS COM on every
+    logical lane, which SKP sets of unequal length set apart."""
+    link = enc.Link8b10b(width, rate)
+    budget = CloseBudget(link)
+    training_8b10b(link, rate)
+    skp_8b10b(link, [rng.randrange(1, 4) for _ in range(width)])
+    budget.new_epoch()
+    random_traffic_8b10b(link, budget, rng, packets, 8, sequence)
+    link.idle(4 * width)
+    skp_8b10b(link, [rng.randrange(1, 4) for _ in range(width)])
+    budget.new_epoch()
+    random_traffic_8b10b(link, budget, rng, packets, 6, sequence)
+    link.idle(8 * width)
+    link.align_to_lanes()
+    # The first violation is the last symbol of a window's first row, so the
+    # lane's last whole word (the 13th violation) ends a window, in an
+    # earlier PHY word than the sixteenth: the model would finish a window
+    # that the loss leaves partly filled, where the tile drops it.
+    while link.position()[1] != 3 * width:
+        link.idle(width)
+    link.idle(16 * width)
+    for symbol in link.lanes[logical][-16:]:
+        symbol.fault = "violation"
+    coms = [len(symbols) for symbols in link.lanes]
+    link.ordered_set(enc.fts_8b10b())
+    skp_8b10b(link, [rng.randrange(1, 4) for _ in range(width)])
+    budget.new_epoch()
+    link.idle(4 * width)
+    random_traffic_8b10b(link, budget, rng, packets, 8, sequence)
+    while len(link.lanes[logical]) < coms[logical] + 640:
+        link.idle(width)
+    skp_8b10b(link, [rng.randrange(1, 4) for _ in range(width)])
+    budget.new_epoch()
+    random_traffic_8b10b(link, budget, rng, packets, 4, sequence)
+    end_partial_window_8b10b(link)
+    return link, coms
+
+
+def relock_sections(case, kinds, last, rng, packets, sequence):
+    """Sections that each lose lock on one lane and lock it again at once,
+    right before a SKP set. Return [(start, loss cycle, last)] and the last
+    cycle."""
+    sections = []
+    previous = None
+    for rate, width, reversed_lanes, logical, spacing, gap, ends, skews in kinds:
+        # The tile restarts only when rate, width or reversal change
+        assert (rate, width, reversed_lanes) != previous, "CONTROL must change"
+        previous = (rate, width, reversed_lanes)
+        change = new_section(case, last, rate, width, reversed_lanes)
+        start = change + CONTROL_SETTLE
+        link, coms = relock_link_8b10b(rng, packets, sequence, rate, width, logical)
+        trailing = width - 1 - logical if reversed_lanes else logical
+        # The sixteenth violation on the trailing lane and the SKP COM on
+        # every physical lane
+        loss = coms[logical] - 1
+        skp_coms = [coms[width - 1 - physical if reversed_lanes else physical] +
+                    SYMBOL_AFTER_SKP_COM - 1 for physical in range(width)]
+
+        # Each lane's first symbol starts where the listed symbol ends at its
+        # listed bit of a PHY word: the sixteenth violation on the trailing
+        # lane, the symbol after the SKP COM on the others
+        prefixes = []
+        for physical, end in enumerate(ends):
+            symbol = loss if physical == trailing else skp_coms[physical] + 1
+            prefixes.append(prefix_for(0, 1, (end - 10 * symbol - 9) % 32))
+
+        def cycle_of(physical, symbol, skew):
+            word = (len(prefixes[physical]) + 10 * symbol + 9) // 32
+            return enc.word_cycles(word + 1, start + skew, spacing)[word]
+
+        # The skew that puts the earliest SKP word of the other lanes gap
+        # cycles after the trailing lane's PHY word of the loss: on the
+        # trailing lane, or added to the others if they trail already. A
+        # skew moves every word of its lane by as many cycles.
+        others = [physical for physical in range(width) if physical != trailing]
+        after = min(cycle_of(physical, skp_coms[physical] + 1, skews[physical])
+                    for physical in others)
+        needed = after - gap - cycle_of(trailing, loss, 0)
+        skews = [max(needed, 0) if physical == trailing else skews[physical] + max(-needed, 0)
+                 for physical in range(width)]
+        word = cycle_of(trailing, loss, skews[trailing])
+        assert min(cycle_of(physical, skp_coms[physical] + 1, skews[physical])
+                   for physical in others) == word + gap, (rate, width, "gap")
+        before = [cycle_of(physical, skp_coms[physical], skews[physical]) for physical in others]
+        assert cycle_of(trailing, loss + 1, skews[trailing]) == word, (rate, width, "COM later")
+        assert min(before) > word, (rate, width, "SKP COM meets the loss word")
+        last = place_8b10b(case, link, start, spacing, prefixes, skews, reversed_lanes)
+
+        # The model's lane front end loses lock and locks again in that word
+        value = enc.control_value(rate, width, reversed_lanes)
+        config = model.Config(value)
+        streams = model.lane_streams(case.phy.lines(), config, start, last + 1)
+        stream = [(c, d) for c, d, _ in streams[trailing]]
+        _, locks = model.front_end_8b10b(stream, model.LaneCounters())
+        assert len(locks) == 3 and locks[1:] == [(word, False), (word, True)], locks
+        sections.append((start, word, last))
+    return sections, last
+
+
+def check_relock(case, sections):
+    """No deskew error, and the first window after the loss is the SKP row
+    that follows the FTS set, with no window dropped from it on."""
+    for start, loss, last in sections:
+        assert case.result.counter("DESKEW_ERRORS", at=last + TAIL) == \
+            case.result.counter("DESKEW_ERRORS", at=start)
+        after = [r.window for r in case.result.records if r.window.rows[0][0] > loss]
+        assert after and all(word.skp for word in after[0].rows[0][1])
+        assert after[0].rows[0][0] - loss < 40
+        assert not any(window.dropped for window in case.result.windows
+                       if loss < window.last_cycle <= last)
 
 
 # -----------------------------------------------------------------------------

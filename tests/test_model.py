@@ -529,13 +529,29 @@ def test_lock_on_skp_block_is_refused():
         model.align(lanes, [[(15, True)], [(15, True, True)]])
 
 
+@pytest.mark.parametrize("back", [30, 40])
+def test_lock_after_loss_takes_marker_in_next_word(back):
+    # Lane 0 loses lock at 30 and locks again at back, at 30 in the PHY word
+    # of the loss. A marker in the next word is taken.
+    locks = [[(10, True), (30, False), (back, True)], [(10, True)]]
+    rows, deskew_errors, restarts, aligned = model.align(
+        lanes_from(back + 1, {0: model.MARK_SKP}), locks)
+    assert aligned and not deskew_errors and not restarts
+    assert rows[0][0] == back + 1 and rows[0][1][0].marker == model.MARK_SKP
+
+
 def test_marker_near_lock_after_loss_is_refused():
-    lanes = lanes_from(50, {0: model.MARK_SDS})
-    locks = [[(10, True), (30, False), (40, True)], [(10, True)]]
+    # A marker in the PHY word of the returning lock may fall either way, and
+    # so may one that the aligned lanes passed on shortly before the loss
+    locks = [[(10, True), (60, False), (60, True)], [(10, True)]]
     with pytest.raises(model.AmbiguousTiming):
-        model.align(lanes, locks)
-    rows, _, _, aligned = model.align(lanes_from(70, {0: model.MARK_SDS}), locks)
-    assert aligned and rows[0][0] == 70
+        model.align(lanes_from(60, {0: model.MARK_SKP}), locks)
+    with pytest.raises(model.AmbiguousTiming):
+        model.align(lanes_from(11, {0: model.MARK_SKP, 40: model.MARK_SKP}), locks)
+    lanes = lanes_from(11, {0: model.MARK_SKP, 90: model.MARK_SKP})
+    rows, deskew_errors, restarts, aligned = model.align(lanes, locks)
+    assert aligned and not deskew_errors and restarts == [(60, 49)]
+    assert rows[49][0] == 101 and rows[49][1][0].marker == model.MARK_SKP
 
 
 def test_sds_after_fourth_ts1_block_is_taken():
