@@ -2437,6 +2437,13 @@ def lock_section_128b(case, rng, packets, sequence, rate, width, reversed_lanes,
     return place_128b(case, words, start)
 
 
+def skp_then_traffic(link, budget, rng, packets, sequence, count):
+    """A SKP set of one to three SKP symbols per lane, then random traffic."""
+    skp_8b10b(link, [rng.randrange(1, 4) for _ in range(link.width)])
+    budget.new_epoch()
+    random_traffic_8b10b(link, budget, rng, packets, count, sequence)
+
+
 def lock_section_8b10b(case, rng, packets, sequence, rate, width, reversed_lanes, start,
                        lock_set, phases, skews):
     """The ordered set that gives lock, a SKP set at once, data, SKP, data.
@@ -2446,13 +2453,9 @@ def lock_section_8b10b(case, rng, packets, sequence, rate, width, reversed_lanes
     link = enc.Link8b10b(width, rate)
     budget = CloseBudget(link)
     link.ordered_set(lock_set)
-    skp_8b10b(link, [rng.randrange(1, 4) for _ in range(width)])
-    budget.new_epoch()
-    random_traffic_8b10b(link, budget, rng, packets, 10, sequence)
+    skp_then_traffic(link, budget, rng, packets, sequence, 10)
     link.idle(4 * width)
-    skp_8b10b(link, [rng.randrange(1, 4) for _ in range(width)])
-    budget.new_epoch()
-    random_traffic_8b10b(link, budget, rng, packets, 6, sequence)
+    skp_then_traffic(link, budget, rng, packets, sequence, 6)
     # At x8 a row fills a window, so the section ends on a window of IDL
     if width < 8:
         end_partial_window_8b10b(link)
@@ -2562,13 +2565,9 @@ def relock_link_8b10b(rng, packets, sequence, rate, width, logical):
     link = enc.Link8b10b(width, rate)
     budget = CloseBudget(link)
     training_8b10b(link, rate)
-    skp_8b10b(link, [rng.randrange(1, 4) for _ in range(width)])
-    budget.new_epoch()
-    random_traffic_8b10b(link, budget, rng, packets, 8, sequence)
+    skp_then_traffic(link, budget, rng, packets, sequence, 8)
     link.idle(4 * width)
-    skp_8b10b(link, [rng.randrange(1, 4) for _ in range(width)])
-    budget.new_epoch()
-    random_traffic_8b10b(link, budget, rng, packets, 6, sequence)
+    skp_then_traffic(link, budget, rng, packets, sequence, 6)
     link.idle(8 * width)
     link.align_to_lanes()
     # The first violation is the last symbol of a window's first row, so the

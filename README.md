@@ -25,14 +25,16 @@ and the top-level clock and reset cells are grey.
 
 The tile of this tree is run C11, which is signed off in both modes:
 `signoff run --release` on its final database ended with SIGNOFF PASS, with
-an empty pending list. The RTL carries eight mends against release 1.0's.
+an empty pending list. The RTL carries nine mends against release 1.0's.
 Windows formed before a lane loses lock are recorded, the COM search after
 a loss of symbol lock starts at the bit after the 16th faulty symbol, a row
 that a held COM ends is stamped from the COM's presentation, and after a
 core reset the core answers no ring request until it has seen the request
 low. Every event of a window is added to its counter at once (release
 1.1's counting, ID release field 2), a rise of the lanes' lock acts on the
-alignment at once while a fall still acts three cycles late, no data
+alignment at once, a fall restarts it at once, so that a SKP ordered set
+right after a lane regains lock is taken, while the row that the last word
+before the fall completes is still read and its window recorded, no data
 symbol of an 8b/10b ordered set is descrambled, the EIEOS's D10.2 included,
 and a SKP ordered set on any lane in use ends the window before its row, so
 that when some lanes lack the set the window before the marker row is
@@ -209,27 +211,14 @@ The following weaknesses are known and open.
   before its marker, so a mutant that removed it would survive if drawn.
 - The model restarts lock and alignment at every CONTROL write, where the
   tile restarts only when rate, width, reversal or enable change (interface
-  specification, section 11.2). The cases change the value at every write,
-  but the generator does not check that they do.
+  specification, section 11.2). The cases change the value at every write;
+  the generator checks it only between the sections of a SKP set right
+  after a lane regains lock.
 - A marker in the PHY word that completes the last lane's lock, such as a
   SKP ordered set whose COM gives a lane its 8b/10b lock, can be taken or
   not (interface specification, section 6), so no case has one; the model
   refuses it. A trial case of that kind at x1, x2 (one cycle of skew), x4
   and x8 matched the tile with the marker taken, on the RTL of this tree.
-- At 8b/10b rates a lane can regain symbol lock one core cycle after it
-  loses it, on a COM right after its 16th decode error. The alignment takes
-  no marker in the three cycles after a fall of the lanes' lock and restarts
-  at the end of them, so a marker in a lane's words sampled up to 3 core
-  cycles after the PHY word that completes that lock can go untaken, where
-  interface specification section 6 says a marker in a later PHY word is
-  taken. The figure follows from the front end's stages: the COM reaches the
-  symbol aligner's code register at most 7 cycles after its PHY word is
-  sampled, so the lock falls at most 8 cycles after it, and a marker reaches
-  the alignment 8 to 11 cycles after its PHY word (a SKP ordered set
-  counting from the symbol after its COM). The lanes then align on later
-  markers, or count a deskew error when a lane whose marker was taken waits
-  63 further words. No case reaches it, since the model refuses markers
-  within 24 cycles of a lock that returns after a loss.
 - The line encoder's word_cycles() rounds each word's cycle and spaces the
   next from the rounded one, so a spacing of 6.4 core cycles (5 GT/s) puts
   words 6 cycles apart and one of 12.8 (2.5 GT/s) 13 apart. The 8b/10b
