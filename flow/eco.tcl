@@ -190,58 +190,223 @@ proc clock_dummy_loads {block} {
   return $loads
 }
 
-# A leaf of the tree whose driver stands near the given point and that has
-# room for the given number of loads more. A leaf is a net named
-# clknet_leaf_<n>_<root> by the tree builder; one of the same root, not among
-# the nets to be split, with at most two loads more than the tree's fullest
-# leaf once joined, and whose driver is within 25 um of the point and nearer
-# than half the given distance. Returns the database net, or NULL.
-proc near_leaf {name count x y distance skip} {
+# Leaves of the tree near the given point that take the given loads between
+# them. A leaf is a net named clknet_leaf_<n>_<root> by the tree builder; one
+# of the same root, not among the nets to be split, whose driver is within
+# 25 um of the point and nearer than half the given distance, takes loads up
+# to two more than the tree's fullest leaf as the stage found it, before any
+# load joined a leaf (::fullest_leaf keeps it per tree). The nearest leaf is
+# filled first, each with the loads nearest its driver. Returns pairs of a load
+# (timing pin, x, y) and the database net that it joins, or NULL when the
+# leaves in reach lack room for every load. In run C11 three far fab_clk
+# loads fitted one leaf; in run C12 four did not, and the copy of the
+# driver that they got instead clocked them 47.1 ps after the mean of the
+# fab_clk port registers at the slow corner, over sign-off's port-skew bar.
+proc near_leaves {name loads x y distance skip} {
   if {![regexp {^clknet_leaf_[0-9]+_(.+)$} $name -> root]} {
     return NULL
   }
   set dbu     [$::block getDbUnitsPerMicron]
   set fullest 0
-  set best    NULL
   set reach   [expr {min(25.0 * $dbu, $distance / 2.0)}]
+  set found   {}
   foreach net [$::block getNets] {
     set candidate [$net getName]
     if {![regexp {^clknet_leaf_[0-9]+_(.+)$} $candidate -> own] || $own ne $root} {
       continue
     }
     set drivers {}
-    set loads   0
+    set count   0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         lappend drivers $iterm
       } else {
-        incr loads
+        incr count
       }
     }
-    set fullest [expr {max($fullest, $loads)}]
+    set fullest [expr {max($fullest, $count)}]
     if {$candidate eq $name || [lsearch -exact $skip $candidate] >= 0 || [llength $drivers] != 1} {
       continue
     }
-    lassign [[lindex $drivers 0] getAvgXY] found lx ly
+    lassign [[lindex $drivers 0] getAvgXY] ok lx ly
     set gap [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$gap <= $reach} {
-      set reach $gap
-      set best  [list $net $loads]
+      lappend found [list $gap $net $count $lx $ly]
     }
   }
-  if {$best eq "NULL" || [lindex $best 1] + $count > $fullest + 2} {
+  if {![info exists ::fullest_leaf($root)]} {
+    set ::fullest_leaf($root) $fullest
+  }
+  set fullest $::fullest_leaf($root)
+  set left  $loads
+  set pairs {}
+  foreach leaf [lsort -real -index 0 $found] {
+    lassign $leaf gap net count lx ly
+    set room [expr {$fullest + 2 - $count}]
+    if {$room <= 0 || [llength $left] == 0} {
+      continue
+    }
+    set near {}
+    foreach load $left {
+      lappend near [list [expr {abs([lindex $load 1] - $lx) + abs([lindex $load 2] - $ly)}] $load]
+    }
+    set near [lsort -real -index 0 $near]
+    set left {}
+    foreach item $near {
+      if {$room > 0} {
+        lappend pairs [list [lindex $item 1] $net]
+        incr room -1
+      } else {
+        lappend left [lindex $item 1]
+      }
+    }
+  }
+  if {[llength $left] > 0 || [llength $pairs] == 0} {
     return NULL
   }
-  return [lindex $best 0]
+  return $pairs
+}
+
+# One part of a clock net split off: the loads as they stand are cut in two
+# as described above, and the far part joins a near leaf or gets a copy of
+# the driver. Returns the pins that moved; a new buffer is added to the list
+# that added_name names.
+proc split_part {name net db_net drivers loads over nets added_name} {
+  upvar 1 $added_name added
+  set block $::block
+  set dbu   [$block getDbUnitsPerMicron]
+  if {[llength $drivers] != 1 || [llength $loads] < 2} {
+    error "eco: clock net $name has [llength $drivers] drivers and [llength $loads] loads"
+  }
+  set driver [sta::sta_to_db_pin [lindex $drivers 0]]
+  set master [[[$driver getInst] getMaster] getName]
+  lassign [$driver getAvgXY] found dx dy
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 1]
+    lappend ys [lindex $load 2]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  # The cut along that side that leaves the least squared spread about the
+  # two halves' means, so that a few far loads form a half of their own.
+  set count  [llength $sorted]
+  set best_cut  1
+  set best_cost ""
+  for {set cut 1} {$cut < $count} {incr cut} {
+    set cost 0.0
+    foreach group [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] {
+      set sum 0.0
+      set squares 0.0
+      foreach load $group {
+        set value [expr {double([lindex $load $axis])}]
+        set sum [expr {$sum + $value}]
+        set squares [expr {$squares + $value * $value}]
+      }
+      set cost [expr {$cost + $squares - $sum * $sum / [llength $group]}]
+    }
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best_cost $cost
+      set best_cut  $cut
+    }
+  }
+  set far    {}
+  set far_distance -1
+  foreach group [list [lrange $sorted 0 [expr {$best_cut - 1}]] [lrange $sorted $best_cut end]] {
+    set cx 0.0
+    set cy 0.0
+    foreach load $group {
+      set cx [expr {$cx + [lindex $load 1]}]
+      set cy [expr {$cy + [lindex $load 2]}]
+    }
+    set cx [expr {$cx / [llength $group]}]
+    set cy [expr {$cy / [llength $group]}]
+    set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$distance > $far_distance} {
+      set far_distance $distance
+      set far [list $group $cx $cy]
+    }
+  }
+  lassign $far group cx cy
+  set pins {}
+  foreach load $group {
+    lappend pins [lindex $load 0]
+  }
+  set pairs [near_leaves $name $group $cx $cy $far_distance [dict keys $nets]]
+  if {$pairs ne "NULL"} {
+    set joined [dict create]
+    foreach pair $pairs {
+      lassign $pair load leaf
+      set iterm [sta::sta_to_db_pin [lindex $load 0]]
+      $iterm disconnect
+      $iterm connect $leaf
+      dict incr joined [$leaf getName]
+    }
+    set names {}
+    dict for {leaf count} $joined {
+      lappend names "$leaf ($count)"
+    }
+    puts [format "eco: clock net %s, %d loads over %.1f x %.1f um, %d over the limit: %d of them join %s, %.1f um from their own driver" \
+            $name [llength $loads] [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] \
+            [llength $over] [llength $pins] [join $names ", "] [expr {double($far_distance) / $dbu}]]
+    return $pins
+  }
+  # The new buffer copies the driver: it takes its input from the driver's
+  # own input net and drives the far part alone, so that those loads keep
+  # about the arrival that they had. A buffer in series behind the driver
+  # put them 17.5 ps after run C5's latest fab_clk arrival in run C6, and
+  # over sign-off's port-skew bar.
+  set driver_inst [$driver getInst]
+  set input_net   "NULL"
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set input_net [$iterm getNet]
+      set input_pin [[$iterm getMTerm] getName]
+    }
+  }
+  if {$input_net eq "NULL"} {
+    error "eco: the driver of clock net $name has no input net"
+  }
+  set index  [llength $added]
+  set buffer [odb::dbInst_create $block [$driver_inst getMaster] eco_clock_split$index]
+  set new_net [odb::dbNet_create $block eco_clock_split_net$index]
+  if {$buffer eq "NULL" || $new_net eq "NULL"} {
+    error "eco: eco_clock_split$index or its net already exists"
+  }
+  [$buffer findITerm $input_pin] connect $input_net
+  [$buffer findITerm [[$driver getMTerm] getName]] connect $new_net
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  $buffer setOrient [$driver_inst getOrient]
+  $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
+  $buffer setPlacementStatus PLACED
+  if {[llength [$new_net getITerms]] != [llength $pins] + 1} {
+    error "eco: the split part of clock net $name is not driven by one new buffer"
+  }
+  $new_net setSigType CLOCK
+  if {[$db_net getNonDefaultRule] ne "NULL"} {
+    $new_net setNonDefaultRule [$db_net getNonDefaultRule]
+  }
+  lappend added $buffer
+  puts [format "eco: clock net %s, %d loads over %.1f x %.1f um, %d over the limit: %s (%s) drives %d of them" \
+          $name [llength $loads] [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] \
+          [llength $over] [$buffer getName] $master [llength $pins]]
+  return $pins
 }
 
 # A clock net with a pin over the limit less the margin is split in two along
 # the longer side of its loads' bounding box, where the two parts spread
-# least about their means. The part farther from the driver joins a leaf of
-# the same tree near it (near_leaf), if there is one. Otherwise it gets a
-# copy of the driver, fed from the driver's own input net, at its centroid,
-# which then stands under the nearest strap pair, as the tree's own drivers
-# do. Only the nets whose pins change are routed again. In run C5 one fab_clk
+# least about their means. The part farther from the driver joins one or
+# more leaves of the same tree near it (near_leaves), if they have room for
+# it. Otherwise it gets a copy of the driver, fed from the driver's own
+# input net, at its centroid, which then stands under the nearest strap
+# pair, as the tree's own drivers do. Only the nets whose pins change are routed again. In run C5 one fab_clk
 # leaf drove 11 registers across 155 um and read 73.1 ps at two of them. In
 # run C9 a register 133 um from its leaf's driver got a copy of that driver
 # beside it: the copy's input net then ran 140 um from the level above, and
@@ -263,126 +428,34 @@ proc split_clock_nets {slews} {
     set net     [get_nets $name]
     set db_net  [sta::sta_to_db_net $net]
     set drivers [get_pins -of_objects $net -filter "direction == output"]
-    set loads   {}
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      lappend loads [list $pin $x $y]
-    }
-    if {[llength $drivers] != 1 || [llength $loads] < 2} {
-      error "eco: clock net $name has [llength $drivers] drivers and [llength $loads] loads"
-    }
-    set driver [sta::sta_to_db_pin [lindex $drivers 0]]
-    set master [[[$driver getInst] getMaster] getName]
-    lassign [$driver getAvgXY] found dx dy
-    set xs {}
-    set ys {}
-    foreach load $loads {
-      lappend xs [lindex $load 1]
-      lappend ys [lindex $load 2]
-    }
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis   [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $loads]
-    # The cut along that side that leaves the least squared spread about the
-    # two halves' means, so that a few far loads form a half of their own.
-    set count  [llength $sorted]
-    set best_cut  1
-    set best_cost ""
-    for {set cut 1} {$cut < $count} {incr cut} {
-      set cost 0.0
-      foreach group [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] {
-        set sum 0.0
-        set squares 0.0
-        foreach load $group {
-          set value [expr {double([lindex $load $axis])}]
-          set sum [expr {$sum + $value}]
-          set squares [expr {$squares + $value * $value}]
-        }
-        set cost [expr {$cost + $squares - $sum * $sum / [llength $group]}]
+    # A part that leaves pins over the limit on the net is split off again
+    # from what stays, up to three parts in all. In run C12 one fab_clk leaf
+    # held four loads 108 um west of its driver and six 80 um east of it;
+    # the first part took the western four, and the eastern six stayed at
+    # 63.0 to 64.7 ps at the typical corner, over sign-off's 60 ps bar.
+    set remaining $over
+    for {set part 0} {$part < 3 && [llength $remaining] > 0} {incr part} {
+      set loads   {}
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend loads [list $pin $x $y]
       }
-      if {$best_cost eq "" || $cost < $best_cost} {
-        set best_cost $cost
-        set best_cut  $cut
+      if {$part > 0 && [llength $loads] < 2} {
+        break
       }
-    }
-    set far    {}
-    set far_distance -1
-    foreach group [list [lrange $sorted 0 [expr {$best_cut - 1}]] [lrange $sorted $best_cut end]] {
-      set cx 0.0
-      set cy 0.0
-      foreach load $group {
-        set cx [expr {$cx + [lindex $load 1]}]
-        set cy [expr {$cy + [lindex $load 2]}]
-      }
-      set cx [expr {$cx / [llength $group]}]
-      set cy [expr {$cy / [llength $group]}]
-      set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
-      if {$distance > $far_distance} {
-        set far_distance $distance
-        set far [list $group $cx $cy]
-      }
-    }
-    lassign $far group cx cy
-    set pins {}
-    foreach load $group {
-      lappend pins [lindex $load 0]
-    }
-    set leaf [near_leaf $name [llength $pins] $cx $cy $far_distance [dict keys $nets]]
-    if {$leaf ne "NULL"} {
+      set pins [split_part $name $net $db_net $drivers $loads $over $nets added]
+      set moved {}
       foreach pin $pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        $iterm disconnect
-        $iterm connect $leaf
+        lappend moved [get_full_name $pin]
       }
-      puts [format "eco: clock net %s, %d loads over %.1f x %.1f um, %d over the limit: %d of them join %s, %.1f um from their own driver" \
-              $name [llength $loads] [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] \
-              [llength $over] [llength $pins] [$leaf getName] [expr {double($far_distance) / $dbu}]]
-      continue
-    }
-    # The new buffer copies the driver: it takes its input from the driver's
-    # own input net and drives the far part alone, so that those loads keep
-    # about the arrival that they had. A buffer in series behind the driver
-    # put them 17.5 ps after run C5's latest fab_clk arrival in run C6, and
-    # over sign-off's port-skew bar.
-    set driver_inst [$driver getInst]
-    set input_net   "NULL"
-    foreach iterm [$driver_inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set input_net [$iterm getNet]
-        set input_pin [[$iterm getMTerm] getName]
+      set left {}
+      foreach pin $remaining {
+        if {[lsearch -exact $moved $pin] < 0} {
+          lappend left $pin
+        }
       }
+      set remaining $left
     }
-    if {$input_net eq "NULL"} {
-      error "eco: the driver of clock net $name has no input net"
-    }
-    set index  [llength $added]
-    set buffer [odb::dbInst_create $block [$driver_inst getMaster] eco_clock_split$index]
-    set new_net [odb::dbNet_create $block eco_clock_split_net$index]
-    if {$buffer eq "NULL" || $new_net eq "NULL"} {
-      error "eco: eco_clock_split$index or its net already exists"
-    }
-    [$buffer findITerm $input_pin] connect $input_net
-    [$buffer findITerm [[$driver getMTerm] getName]] connect $new_net
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      $iterm disconnect
-      $iterm connect $new_net
-    }
-    $buffer setOrient [$driver_inst getOrient]
-    $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
-    $buffer setPlacementStatus PLACED
-    if {[llength [$new_net getITerms]] != [llength $pins] + 1} {
-      error "eco: the split part of clock net $name is not driven by one new buffer"
-    }
-    $new_net setSigType CLOCK
-    if {[$db_net getNonDefaultRule] ne "NULL"} {
-      $new_net setNonDefaultRule [$db_net getNonDefaultRule]
-    }
-    lappend added $buffer
-    puts [format "eco: clock net %s, %d loads over %.1f x %.1f um, %d over the limit: %s (%s) drives %d of them" \
-            $name [llength $loads] [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] \
-            [llength $over] [$buffer getName] $master [llength $pins]]
   }
   return $added
 }
