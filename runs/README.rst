@@ -161,6 +161,24 @@ overflow and DRC are not measured before the clock tree and routing.
      - 0 after 6 passes and after the ECO route
      - 19,454.3 routed (61.19%)
      - C11.rst
+   * - C12
+     - sign-off FAIL on clocks alone: the lock fall mend laid out from synthesis; the ECO stage's single split of a fab_clk leaf left four port registers late on a copied driver and six clock pins over 60 ps
+     - func +31.1 (SS), sign-off
+     - 0
+     - func +5.1 (FF); shift +5.1 (FF)
+     - 0
+     - 0 after 17 passes and after the ECO route
+     - 19,518.7 routed
+     - C12.rst
+   * - C13
+     - ECO stage only, not finished: run C12 routed database with far clock loads joined to several near leaves; every clock pin under 55 ps at TT after round 1; ended during round 2's route
+     - func +32.9 (SS), ECO estimate after round 1
+     - --
+     - func -7.8 (FF) at 3 endpoints after round 1, repair not measured
+     - 0 (run C12's)
+     - 0 after round 1's route
+     - --
+     - C13.rst
    * - F3
      - function checks of release 1.1's patch; its bench fails on release 1.0's RTL as intended
      - --

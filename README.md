@@ -23,9 +23,7 @@ and the top-level clock and reset cells are grey.
 
 ## Status
 
-The tile of this tree is run C11, which is signed off in both modes:
-`signoff run --release` on its final database ended with SIGNOFF PASS, with
-an empty pending list. The RTL carries nine mends against release 1.0's.
+The RTL of this tree carries nine mends against release 1.0's.
 Windows formed before a lane loses lock are recorded, the COM search after
 a loss of symbol lock starts at the bit after the 16th faulty symbol, a row
 that a held COM ends is stamped from the COM's presentation, and after a
@@ -44,14 +42,31 @@ has a test of each mend that fails on the RTL before it, and the function
 checks pass (bench, coverage 99.1% of lines and 97.6% of branches, mutants
 30 of 30 and 19 of 20, CI).
 
-Run C11 ran `make all` at commit e45e931 from an empty build folder through
-every stage (runs/C11.rst). The commits after it change only the bench,
-cases, model and documents, which no flow stage reads, so `make` in this
-tree finds every stage up to date. On run C11's final database, from this
-tree, `signoff run --record` and `signoff run --release` ended with SIGNOFF
-PASS. The clock report at both corners, the scan flush and the four-state
-simulation passed, and every hand-off view built and passed its read-back
-check.
+**The layout of this RTL is not signed off.** Run C12 laid it out with
+`make all` at commit 58c7c7f from an empty build folder (runs/C12.rst).
+Its `signoff run --record` ended with SIGNOFF FAIL on the clocks check
+alone: the ECO stage split one fab_clk leaf, stretched along the north
+edge, only once, so four record FIFO port registers on a copy of the leaf
+driver came 47.1 ps after the fab_clk port registers' mean at SS (bar
+45.45 ps), and six registers left on the leaf had 63.0 to 64.7 ps of clock
+slew at TT (bar 60 ps). The ECO stage now joins such loads to several near
+leaves and splits again while a pin over the limit stays on the net
+(commit 674727e). Run C13 ran that stage on run C12's routed database
+(runs/C13.rst): its first round left every clock pin under 55 ps at TT
+(worst 48.3 ps) with setup met and hold missed by 7.8 ps at FF at three
+endpoints, and it ended during the route of round 2's hold repair, so it
+has no final database and no sign-off; whether the joined port registers
+meet the port-skew bar is not known. signoff/pending lists the three items
+of run C12's sign-off that failed.
+
+The last signed-off tile is run C11, of the RTL before the ninth mend
+(runs/C11.rst): `signoff run --record` and `signoff run --release` on its
+final database ended with SIGNOFF PASS, with an empty pending list, and
+the clock report at both corners, the scan flush and the four-state
+simulation passed. The picture, the table of targets and results below,
+the integration notes and the skew and pin tables give run C11's figures
+and views. `make` in this tree rebuilds run C12's synthesis and the stages
+after it with the changed ECO stage, not run C11's database.
 
 Runs C8 (the RTL with the first four mends) and C10 (the RTL with seven)
 signed off in both modes as well (runs/C8.rst, runs/C10.rst).
@@ -87,14 +102,15 @@ since the router's first pass over the whole die takes about 40 GB here,
 and a route that the router stops on a pin without access point (DRT-1231)
 starts again from the edited database with that pin's net freed.
 
-`signoff/pending` is empty.
+`signoff/pending` lists the clocks items that run C12's sign-off failed.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured result and the run that measured it. Run C11's figures come from
-sign-off and the clock report on the final database of this tree's RTL and
-flow (flow of commit e45e931, sign-off from this tree). C3's come from
+sign-off and the clock report on run C11's final database, the last signed
+off, whose RTL lacks the ninth mend (flow of commit e45e931); run C12's
+sign-off figures are in runs/C12.rst. C3's come from
 commit 2820af5. Runs are
 described under `runs/`. Figures from before detailed routing rest on estimated parasitics.
 Figures that end at a RAM pin rest on the RAMs' typical-only Liberty and
@@ -135,7 +151,7 @@ XOR networks (specification, section 3.4).
 
 ## RTL freeze
 
-The RTL was frozen as of run C2 and reopened for the eight mends above, each
+The RTL was frozen as of run C2 and reopened for the nine mends above, each
 with a failing test. The outline stays frozen at 215.568 x 179.820 um
 (38,763.4 um2, 1.199:1), derived from run C2's netlist at 56% in the
 specification, section 7.1, and the flow takes it as given. Later RTL
@@ -153,16 +169,18 @@ The following weaknesses are known and open.
   restart follows the flush by 16 core cycles and the framer drains in 15, a
   margin of one cycle that no test exercises at its edge.
 - The clock tree stage can leave registers on a leaf far from the leaf's
-  other loads (133 um in run C9, 135 um in run C11). The ECO stage mends
-  them only where their clock pins are over the typical corner's slew limit
-  less 5 ps, and only by joining them to a near leaf with room for them, as
-  it did for three fab_clk registers in run C11 (runs/C11.rst, section 3);
-  with no such leaf it falls back to a split buffer fed from the level
-  above, which can put the register's clock late, as in run C9. Sign-off's
-  port-skew check is the only check of that arrival.
+  other loads (133 um in run C9, 135 um in run C11, 110 and 80 um on either
+  side of the driver in run C12). The ECO stage mends them only where their
+  clock pins are over the typical corner's slew limit less 5 ps, and only
+  by joining them to near leaves with room for them, as it did for three
+  fab_clk registers in run C11 (runs/C11.rst, section 3); with too little
+  room within 25 um it falls back to a split buffer fed from the level
+  above, which can put the register's clock late, as in runs C9 and C12.
+  Sign-off's port-skew check is the only check of that arrival.
 - Func setup at SS is met by 1.3 ps (rec_ready to the record FIFO's
   output register) and func hold at FF by 4.0 ps in run C11, the tile's
-  timing alone. Flat timing of the four copies in the top
+  timing alone (by 31.1 and 5.1 ps in run C12, whose sign-off failed on
+  clocks). Flat timing of the four copies in the top
   was not run; it is the top's check.
 - The static drop on VDD is 0.86% of the 1% share in run C11, at the supply
   pin of deskew RAM 7, where the current is the RAM's stated power; the
@@ -174,8 +192,8 @@ The following weaknesses are known and open.
   there in run C11; the clock tree stage leaves them where the tree builder
   puts them.
 - The ECO stage's route stops on DRT-1231 at pins that no edit touched:
-  twice in run C11, at two scan registers' SE pins, and three times in run
-  C8. Each stop costs 5 to 20 minutes before the route starts again without
+  twice in run C11, at two scan registers' SE pins, once in run C12, at a
+  scan register's SI pin, and three times in run C8. Each stop costs 5 to 20 minutes before the route starts again without
   that net, and a third stop in one round would end the stage with an
   error (runs/C11.rst, section 3).
 - The timing model's input setup arc at phy_data[0] is optimistic by
